@@ -34,7 +34,9 @@ if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
         set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    if {![info exists groute_repair_hold] || $groute_repair_hold} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     detailed_placement -max_displacement $place_displacement
     global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 }

@@ -71,6 +71,10 @@ set route_adjustments {M2-M7 0.25}
 # 61,000 nets, while the setup repair alone took 7. The top's slews are repaired after
 # the clock tree, and the global route stage repairs timing only.
 set groute_repair_design 0
+# Its hold repair took 65 minutes and 2,124 buffers, and their legalization cost 120 ps of
+# setup (run 23). The top's hold and slew are repaired in its ECO stage instead, on extracted
+# parasitics and with the other cells locked.
+set groute_repair_hold 0
 
 # gds
 # The platform's fakeram macros come as abstracts only, so their cells stay empty in the GDS.
