@@ -83,6 +83,7 @@ clock_buffer clock_trunk_middle $middle $trunk_y $feed_net $split_net
 set tap_nets {}
 set tile_nets {}
 set sram_nets {}
+set port_nets {}
 foreach half {0 1} {
     set pair_x [expr {([lindex $channels [expr {2 * $half}]] + [lindex $channels [expr {2 * $half + 1}]]) / 2}]
     set pair_net [clock_net clock_trunk_pair_$half]
@@ -99,6 +100,9 @@ foreach half {0 1} {
         set sram_net [clock_net clock_sram_$column]
         clock_buffer clock_sram_$column $x [expr {$trunk_y - 1.08}] $pair_net $sram_net
         lappend sram_nets $sram_net
+        set port_net [clock_net clock_port_$column]
+        clock_buffer clock_port_$column $x [expr {$trunk_y + 2.16}] $pair_net $port_net
+        lappend port_nets $port_net
     }
 }
 
@@ -111,11 +115,85 @@ foreach iterm $tile_pins {
     $iterm connect [lindex $tile_nets $column]
 }
 
-# Every other sink goes to the tap of its column, by location. The column's SRAM clock pins
-# get a net and tree of their own, since the builder would give macros on a shared net a tree
-# of their own anyway, clocked well ahead of the flops that write and read them.
+# Registers on port paths must be clocked within 5% of the period of the mean arrival. Under
+# the taps' trees the north strip's sample and decision flops, at the far end of each column,
+# came 60 to 186 ps late (run 22), so they get trees of their own. They are found from the
+# ports: flops whose D an input reaches, or whose output reaches an output, through logic only.
+# Clock, reset and scan ports lead to no port path.
+proc through_logic {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isSequential] && ![$master isBlock]}]
+}
+set port_registers [dict create]
+set seen [dict create]
+set queue {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getIoType] eq "INPUT"
+        && ![regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode|scan_in)} [$bterm getName]]} {
+        lappend queue $net
+        dict set seen [$net getName] 1
+    }
+}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                dict set port_registers [$inst getName] 1
+            }
+        } elseif {[through_logic $inst]} {
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+}
+set seen [dict create]
+set queue {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+        lappend queue $net
+        dict set seen [$net getName] 1
+    }
+}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            dict set port_registers [$inst getName] 1
+        } elseif {[through_logic $inst]} {
+            foreach input [$inst getITerms] {
+                set next [$input getNet]
+                if {[$input isInputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+}
+
+# Every other sink goes to the tap of its column, by location, and the port registers to their
+# column's port net. The column's SRAM clock pins get a net and tree of their own, since the
+# builder would give macros on a shared net a tree of their own anyway, clocked well ahead of
+# the flops that write and read them.
 set bounds [lrange $channels 1 end]
 array set moved {0 0 1 0 2 0 3 0}
+array set moved_ports {0 0 1 0 2 0 3 0}
 set sram_count 0
 foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -133,12 +211,53 @@ foreach iterm $sinks {
     if {[[$inst getMaster] isBlock]} {
         lappend sram_pins($column) $iterm
         incr sram_count
+    } elseif {[dict exists $port_registers [$inst getName]]} {
+        lappend port_pins($column) $iterm
+        incr moved_ports($column)
     } else {
         $iterm connect [lindex $tap_nets $column]
         incr moved($column)
     }
 }
-puts "clock: [llength $sinks] sinks, [llength $tile_pins] tile pins, $sram_count SRAM pins"
+puts "clock: [llength $sinks] sinks, [llength $tile_pins] tile pins, $sram_count SRAM pins,\
+    [expr {$moved_ports(0) + $moved_ports(1) + $moved_ports(2) + $moved_ports(3)}] port registers"
+
+# Each column's port registers hang on a tree that the builder grows from a driver among them,
+# fed by repeaters up the column channel, between those of the SRAM tree.
+set port_tree_nets {}
+foreach column {0 1 2 3} {
+    if {$moved_ports($column) == 0} {
+        error "clock: column $column has no port register"
+    }
+    set total_x 0.0
+    set total_y 0.0
+    foreach iterm $port_pins($column) {
+        lassign [[$iterm getInst] getLocation] x y
+        set total_x [expr {$total_x + $x / double($scale)}]
+        set total_y [expr {$total_y + $y / double($scale)}]
+    }
+    set driver_x [expr {$total_x / $moved_ports($column)}]
+    set driver_y [expr {$total_y / $moved_ports($column)}]
+    set feed [lindex $port_nets $column]
+    set x [expr {[lindex $channels $column] + 1.0}]
+    set y [expr {$trunk_y + 40.0}]
+    set step 0
+    while {abs($driver_y - $y) > 40.0} {
+        set net [clock_net clock_port_${column}_up_$step]
+        clock_buffer clock_port_${column}_up_$step $x $y $feed $net
+        set feed $net
+        set y [expr {$y + ($driver_y > $y ? 80.0 : -80.0)}]
+        incr step
+    }
+    set tree_net [clock_net clock_port_${column}_drive]
+    clock_buffer clock_port_${column}_drive $driver_x $driver_y $feed $tree_net
+    foreach iterm $port_pins($column) {
+        $iterm connect $tree_net
+    }
+    lappend port_tree_nets $tree_net
+    puts [format "clock: port tree of column %d, %d registers, driver at %.1f %.1f after %d repeaters" \
+        $column $moved_ports($column) $driver_x $driver_y $step]
+}
 
 # The builder spanned a column's ten SRAM pins with long unbuffered wires, 382 ps of slew at
 # SS, and at FF the banks were then clocked 250 ps after the flops that write them. Each
@@ -201,7 +320,7 @@ puts "clock: $fixed buffers of the trunk, taps and SRAM trees legalized and fixe
 
 # trees under the taps, and the pclk tree of the west strip
 set tree_nets [list [[$block findNet pclk] getName]]
-foreach net $tap_nets {
+foreach net [concat $tap_nets $port_tree_nets] {
     lappend tree_nets [$net getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -245,8 +364,8 @@ regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $clock_pin -> tile_greates
 set tile_insertion [expr {($tile_least + $tile_greatest) / 2}]
 puts [format "clock: tile insertion %.1f to %.1f ps, %.1f counted" $tile_least $tile_greatest $tile_insertion]
 
-set balanced_nets [concat $tap_nets $sram_nets $tile_nets]
-set offsets [concat [lrepeat 8 0.0] [lrepeat 4 $tile_insertion]]
+set balanced_nets [concat $tap_nets $sram_nets $port_nets $tile_nets]
+set offsets [concat [lrepeat 12 0.0] [lrepeat 4 $tile_insertion]]
 proc tap_latencies {} {
     global balanced_nets offsets
     set_propagated_clock [all_clocks]
@@ -268,7 +387,7 @@ proc tap_latencies {} {
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set pad_delay 26.0
 set latencies [tap_latencies]
-puts "clock: mean latency of the taps, SRAM nets and tiles before padding [lmap value $latencies {format %.1f $value}] ps"
+puts "clock: mean latency of the taps, SRAM nets, port nets and tiles before padding [lmap value $latencies {format %.1f $value}] ps"
 set slowest [tcl::mathfunc::max {*}$latencies]
 foreach net $balanced_nets latency $latencies {
     set count [expr {int(round(($slowest - $latency) / $pad_delay))}]
@@ -295,7 +414,7 @@ foreach net $balanced_nets latency $latencies {
     puts "clock: [$tap getName] padded with $count buffers"
 }
 set latencies [tap_latencies]
-puts "clock: mean latency of the taps, SRAM nets and tiles after padding [lmap value $latencies {format %.1f $value}] ps"
+puts "clock: mean latency of the taps, SRAM nets, port nets and tiles after padding [lmap value $latencies {format %.1f $value}] ps"
 
 # every tap keeps all the sinks that were moved to it
 foreach net $tap_nets column {0 1 2 3} {
@@ -306,6 +425,13 @@ foreach net $tap_nets column {0 1 2 3} {
     puts "clock: [$net getName] clocks $count of the $moved($column) sinks moved to it"
     if {$count != $moved($column)} {
         error "clock: [$net getName] clocks $count sinks, $moved($column) were moved to it"
+    }
+}
+foreach net $port_nets column {0 1 2 3} {
+    set count [llength [tree_sinks $net]]
+    puts "clock: [$net getName] clocks $count of the $moved_ports($column) port registers"
+    if {$count != $moved_ports($column)} {
+        error "clock: [$net getName] clocks $count sinks, $moved_ports($column) port registers were moved to it"
     }
 }
 
