@@ -173,7 +173,8 @@ if {$step eq "repair"} {
     report_worst_slack -min
     report_tns
 
-    # unchanged cells locked for legalization
+    # Unchanged cells are locked for legalization. The level's own displacement limit applies,
+    # since the top's repeaters over the bank band land up to 86 um from the nearest row.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -185,7 +186,7 @@ if {$step eq "repair"} {
         }
     }
     puts "eco: [llength $locked] cells locked"
-    detailed_placement
+    detailed_placement -max_displacement $place_displacement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
