@@ -61,11 +61,13 @@ to = ["u_reset_sync_core.capture_reg", "u_reset_sync_apb.capture_reg"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and are synchronized into their own domain"
 
+# presetn is left out here: the shift constraints time it against pclk, and the command counts
+# such an input once, under the reset entry above (named here too, it failed as matching nothing).
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets as synchronous inputs"
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs, which the shift constraints time against clk and pclk"
 
 [[crossing]]
 scheme = "synchroniser"
