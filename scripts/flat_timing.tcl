@@ -68,20 +68,22 @@ if {[llength $tiles] != 8} {
 # The top's parasitics, then the tile's own SPEF once for each copy under its instance path.
 # The flow extracts one SPEF a level, since the kit has one set of extraction rules.
 # Either can be left out for a trial before routing, which then fails.
-# Each network is reduced as it is read. Without it a session with eight copies of the
-# routed tile's SPEF was killed for memory at 21.5 GB, and with it the same one peaked at 18.8.
+# The networks are read whole. Reduced as they were read (read_spef -reduce), the nets across
+# the tiles' pins were never joined: on the routed top of run 22, 2,362 drivers stayed partly
+# without parasitics and setup read -234.5 ps; read whole, none did, setup read -196.9 ps, and
+# the session peaked at 16.0 GB in 12 minutes.
 if {$top_spef eq "none"} {
     failed "the top's parasitics were not read (TOP_SPEF=none)"
 } else {
     need_file $top_spef "top SPEF"
-    read_spef -reduce $top_spef
+    read_spef $top_spef
 }
 if {$tile_spef eq "none"} {
     failed "the tile's parasitics were not read (TILE_SPEF=none)"
 } else {
     need_file $tile_spef "tile SPEF"
     foreach tile $tiles {
-        read_spef -reduce -path $tile $tile_spef
+        read_spef -path $tile $tile_spef
     }
 }
 if {$top_spef ne "none" && $tile_spef ne "none"} {
