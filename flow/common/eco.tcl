@@ -19,12 +19,21 @@ if {$step eq "all"} {
                 flow/common/eco.tcl >@ stdout 2>@ stderr
         }
 
+        # With no net changed, the router is not opened; the step only fills the rows again.
+        set file [open $out/eco_changed.txt]
+        set changed [string trim [read $file]]
+        close $file
+        set routing [expr {$changed > 0}]
+        if {!$routing} {
+            puts "eco: no net changed on $source.odb, detailed routing left out"
+        }
+
         # The router can stop with DRT-1231 on a pin of an untouched net. That net's wires are
         # then destroyed as well and routing starts again.
         set cleared {}
         for {set attempt 1} {1} {incr attempt} {
             puts "eco: step route, attempt $attempt"
-            set failed [catch {exec env ECO_STEP=route ECO_CLEARED=$cleared openroad -no_init -no_splash -exit \
+            set failed [catch {exec env ECO_STEP=route ECO_ROUTING=$routing ECO_CLEARED=$cleared openroad -no_init -no_splash -exit \
                 -threads $::env(THREADS) flow/common/eco.tcl 2>@ stderr | tee $out/eco_route.log >@ stdout} message]
             if {!$failed} {
                 break
@@ -225,6 +234,9 @@ if {$step eq "repair"} {
         }
     }
     puts "eco: [dict size $changed] nets on changed cells, $destroyed still had wires, $unguided without guides"
+    set file [open $out/eco_changed.txt w]
+    puts $file [dict size $changed]
+    close $file
 
     report_worst_slack -max
     report_worst_slack -min
@@ -251,7 +263,9 @@ if {$step eq "route"} {
 
     set reports $out/reports
     file mkdir $reports
-    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    if {$::env(ECO_ROUTING)} {
+        detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    }
 
     filler_placement $filler_cells
     check_placement -verbose
