@@ -177,7 +177,7 @@ if {$step eq "repair"} {
     repair_design -slew_margin 5
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 5
-    repair_timing -setup -setup_margin 2 -repair_tns 100
+    repair_timing -setup -setup_margin 2 -repair_tns 100 {*}$setup_repair_args
     report_worst_slack -max
     report_worst_slack -min
     report_tns

@@ -33,7 +33,7 @@ if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
         repair_design
         set_case_analysis 0 [get_ports {scan_en test_mode}]
     }
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 {*}$setup_repair_args
     if {![info exists groute_repair_hold] || $groute_repair_hold} {
         repair_timing -hold -hold_margin $hold_margin
     }

@@ -1,5 +1,8 @@
 set level $::env(LEVEL)
 source flow/common/platform.tcl
+# extra arguments of the setup repair after global routing and in the ECO; a level's
+# configuration may set them
+set setup_repair_args {}
 source flow/$level/config.tcl
 set out build/$level
 
