@@ -75,7 +75,7 @@ set groute_repair_design 0
 # setup (run 23). The top's hold and slew are repaired in its ECO stage instead, on extracted
 # parasitics and with the other cells locked.
 set groute_repair_hold 0
-# On the top of run 24 the setup repair on global routes stopped at its first pass with GRT-0228
+# In run 27 of the top the setup repair on global routes stopped at its first pass with GRT-0228
 # (an edge usage of 65535, the router's count run below zero) while buffer removal was on, and
 # ran through without it (-189.4 to -17.4 ps).
 set setup_repair_args {-skip_buffer_removal}
