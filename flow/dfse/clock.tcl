@@ -28,11 +28,17 @@ set tile_columns {}
 set tile_pins {}
 set south_top 0
 set north_bottom 1e9
+set tiles_top 0
+set banks_bottom 1e9
 foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "dfse_tile"} {
+        set banks_bottom [expr {min($banks_bottom, [$box yMin] / double($scale))}]
+    }
     if {[[$inst getMaster] getName] ne "dfse_tile"} {
         continue
     }
-    set box [$inst getBBox]
+    set tiles_top [expr {max($tiles_top, [$box yMax] / double($scale))}]
     lappend tile_columns [expr {[$box xMin] / double($scale)}]
     lappend tile_pins [$inst findITerm $clock_port]
     if {[$box yMin] < 100 * $scale} {
@@ -81,6 +87,8 @@ set feed_net [clock_run clock_trunk_east 2.0 $middle $trunk_y $feed_net]
 set split_net [clock_net clock_trunk_split]
 clock_buffer clock_trunk_middle $middle $trunk_y $feed_net $split_net
 set tap_nets {}
+set north_nets {}
+set channel_nets {}
 set tile_nets {}
 set sram_nets {}
 set port_nets {}
@@ -103,6 +111,12 @@ foreach half {0 1} {
         set port_net [clock_net clock_port_$column]
         clock_buffer clock_port_$column $x [expr {$trunk_y + 2.16}] $pair_net $port_net
         lappend port_nets $port_net
+        set north_net [clock_net clock_north_$column]
+        clock_buffer clock_north_$column $x [expr {$trunk_y - 2.16}] $pair_net $north_net
+        lappend north_nets $north_net
+        set channel_net [clock_net clock_channel_$column]
+        clock_buffer clock_channel_$column $x [expr {$trunk_y - 3.24}] $pair_net $channel_net
+        lappend channel_nets $channel_net
     }
 }
 
@@ -187,12 +201,31 @@ while {[llength $queue]} {
     }
 }
 
-# Every other sink goes to the tap of its column, by location, and the port registers to their
+# A column's flops lie in three groups: a band along the north row of tiles, the column channel
+# beside the banks, and the bank band east of them up to the north strip. Under one tree per
+# column the builder put branch points in the empty stretch between the groups and reached the
+# far flops over unbuffered wires of up to 100 um, so that the bank read flops in the channel
+# came up to 112 ps after the mean (run 26). Each group now hangs on a tap of its own. The band
+# ends halfway between the tiles and the banks, and the channel at the column's westmost bank.
+set band_split [expr {($tiles_top + $banks_bottom) / 2}]
+array set banks_west {0 1e9 1 1e9 2 1e9 3 1e9}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "dfse_tile"} {
+        set west [expr {[[$inst getBBox] xMin] / double($scale)}]
+        set column [expr {[lsearch -real -sorted -bisect $channels $west]}]
+        set banks_west($column) [expr {min($banks_west($column), $west)}]
+    }
+}
+
+# Every other sink goes to a tap of its column, by location, and the port registers to their
 # column's port net. The column's SRAM clock pins get a net and tree of their own, since the
 # builder would give macros on a shared net a tree of their own anyway, clocked well ahead of
 # the flops that write and read them.
 set bounds [lrange $channels 1 end]
 array set moved {0 0 1 0 2 0 3 0}
+array set moved_north {0 0 1 0 2 0 3 0}
+array set moved_channel {0 0 1 0 2 0 3 0}
 array set moved_ports {0 0 1 0 2 0 3 0}
 set sram_count 0
 foreach iterm $sinks {
@@ -214,13 +247,21 @@ foreach iterm $sinks {
     } elseif {[dict exists $port_registers [$inst getName]]} {
         lappend port_pins($column) $iterm
         incr moved_ports($column)
+    } elseif {$y >= $band_split * $scale && $x < $banks_west($column) * $scale} {
+        $iterm connect [lindex $channel_nets $column]
+        incr moved_channel($column)
+    } elseif {$y >= $band_split * $scale} {
+        $iterm connect [lindex $north_nets $column]
+        incr moved_north($column)
     } else {
         $iterm connect [lindex $tap_nets $column]
         incr moved($column)
     }
 }
 puts "clock: [llength $sinks] sinks, [llength $tile_pins] tile pins, $sram_count SRAM pins,\
-    [expr {$moved_ports(0) + $moved_ports(1) + $moved_ports(2) + $moved_ports(3)}] port registers"
+    [expr {$moved_ports(0) + $moved_ports(1) + $moved_ports(2) + $moved_ports(3)}] port registers,\
+    [expr {$moved_north(0) + $moved_north(1) + $moved_north(2) + $moved_north(3)}] flops east of the banks and\
+    [expr {$moved_channel(0) + $moved_channel(1) + $moved_channel(2) + $moved_channel(3)}] in the channels beside them, north of y $band_split um"
 
 # Each column's port registers hang on a tree that the builder grows from a driver among them,
 # fed by repeaters up the column channel, between those of the SRAM tree.
@@ -320,7 +361,7 @@ puts "clock: $fixed buffers of the trunk, taps and SRAM trees legalized and fixe
 
 # trees under the taps, and the pclk tree of the west strip
 set tree_nets [list [[$block findNet pclk] getName]]
-foreach net [concat $tap_nets $port_tree_nets] {
+foreach net [concat $tap_nets $north_nets $channel_nets $port_tree_nets] {
     lappend tree_nets [$net getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -364,8 +405,8 @@ regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $clock_pin -> tile_greates
 set tile_insertion [expr {($tile_least + $tile_greatest) / 2}]
 puts [format "clock: tile insertion %.1f to %.1f ps, %.1f counted" $tile_least $tile_greatest $tile_insertion]
 
-set balanced_nets [concat $tap_nets $sram_nets $port_nets $tile_nets]
-set offsets [concat [lrepeat 12 0.0] [lrepeat 4 $tile_insertion]]
+set balanced_nets [concat $tap_nets $north_nets $channel_nets $sram_nets $port_nets $tile_nets]
+set offsets [concat [lrepeat 20 0.0] [lrepeat 4 $tile_insertion]]
 proc tap_latencies {} {
     global balanced_nets offsets
     set_propagated_clock [all_clocks]
@@ -387,7 +428,7 @@ proc tap_latencies {} {
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set pad_delay 26.0
 set latencies [tap_latencies]
-puts "clock: mean latency of the taps, SRAM nets, port nets and tiles before padding [lmap value $latencies {format %.1f $value}] ps"
+puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets and tiles before padding [lmap value $latencies {format %.1f $value}] ps"
 set slowest [tcl::mathfunc::max {*}$latencies]
 foreach net $balanced_nets latency $latencies {
     set count [expr {int(round(($slowest - $latency) / $pad_delay))}]
@@ -414,17 +455,24 @@ foreach net $balanced_nets latency $latencies {
     puts "clock: [$tap getName] padded with $count buffers"
 }
 set latencies [tap_latencies]
-puts "clock: mean latency of the taps, SRAM nets, port nets and tiles after padding [lmap value $latencies {format %.1f $value}] ps"
+puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets and tiles after padding [lmap value $latencies {format %.1f $value}] ps"
 
 # every tap keeps all the sinks that were moved to it
-foreach net $tap_nets column {0 1 2 3} {
-    set count 0
-    foreach name [tree_sinks $net] {
-        incr count
-    }
-    puts "clock: [$net getName] clocks $count of the $moved($column) sinks moved to it"
-    if {$count != $moved($column)} {
-        error "clock: [$net getName] clocks $count sinks, $moved($column) were moved to it"
+set expected {}
+foreach column {0 1 2 3} {
+    lappend expected $moved($column)
+}
+foreach column {0 1 2 3} {
+    lappend expected $moved_north($column)
+}
+foreach column {0 1 2 3} {
+    lappend expected $moved_channel($column)
+}
+foreach net [concat $tap_nets $north_nets $channel_nets] count $expected {
+    set found [llength [tree_sinks $net]]
+    puts "clock: [$net getName] clocks $found of the $count sinks moved to it"
+    if {$found != $count} {
+        error "clock: [$net getName] clocks $found sinks, $count were moved to it"
     }
 }
 foreach net $port_nets column {0 1 2 3} {
