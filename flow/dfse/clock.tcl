@@ -221,7 +221,9 @@ foreach inst [$block getInsts] {
 # Every other sink goes to a tap of its column, by location, and the port registers to their
 # column's port net. The column's SRAM clock pins get a net and tree of their own, since the
 # builder would give macros on a shared net a tree of their own anyway, clocked well ahead of
-# the flops that write and read them.
+# the flops that write and read them. A port register in the band along the tiles stays on the
+# band's tap, since on the port tree, about 210 um from its driver, it came 164 ps after the
+# other port registers (beat_valid_reg, run 26).
 set bounds [lrange $channels 1 end]
 array set moved {0 0 1 0 2 0 3 0}
 array set moved_north {0 0 1 0 2 0 3 0}
@@ -244,7 +246,7 @@ foreach iterm $sinks {
     if {[[$inst getMaster] isBlock]} {
         lappend sram_pins($column) $iterm
         incr sram_count
-    } elseif {[dict exists $port_registers [$inst getName]]} {
+    } elseif {[dict exists $port_registers [$inst getName]] && $y >= $band_split * $scale} {
         lappend port_pins($column) $iterm
         incr moved_ports($column)
     } elseif {$y >= $band_split * $scale && $x < $banks_west($column) * $scale} {
