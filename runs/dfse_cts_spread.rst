@@ -25,7 +25,8 @@ A column's flops lie in three groups with empty space between them: a band
 along the north row of tiles (y 180 to 220 um), the column channel beside the
 banks (y 300 to 460 um), and the bank band east of the banks up to the north
 strip. The builder clusters the sinks into leaf buffers first, and these are
-compact (BUFx8 with 8 or 9 flops on a net of 3.7 um half-perimeter, median). It
+compact (BUFx8 with 8 or 9 flops on a net of about 3.7 um half-perimeter,
+median). It
 then grows an H-tree over the whole column, about 190 by 380 um, and stops when
 a branch drives 15 leaf buffers at most::
 
@@ -45,8 +46,9 @@ arrivals along that branch were::
 
 The depth of the tree was not the cause. All but 57 of tap 0's 1,730 flops sat
 at the same depth, and the 54 deeper ones were behind one or two repeaters that
-the repair of long clock wires had added on such long branch wires. The late flops launch the
-bank select into the tiles, which is the stage's worst setup path::
+the repair of long clock wires had added on such long branch wires. The late
+flops launch the bank select into the tiles, which is the stage's worst setup
+path::
 
     -38.4  g_tile[4].u_sample_read.read_bank[0]_reg/QN -> g_tile[4].u_tile/rd_data[38]
 
@@ -85,6 +87,23 @@ for all the flops under the taps. The remaining late flops of
 ``clock_tap_0_net`` and ``clock_north_0_net`` lie at x 192 to 208 um, at the
 east edge of column 0 beside column 1's channel, and are again reached through
 a repeater of the repair of long clock wires.
+
+A second change (commit d612a20) keeps a port register that lies in the band
+along the tiles on the band's tap. Only ``beat_valid_reg`` of column 1 is such
+a register. On the port tree, about 210 um south of the tree's driver and behind
+a repair repeater, it was clocked at 1,055.1 ps against a mean of 890.6 ps for
+the other port registers of the column. On ``clock_tap_1_net`` it comes at
+908.0 ps.
+
+================================  ================  ================
+Port registers at SS              Commit 59a91b6    Commit d612a20
+================================  ================  ================
+Mean arrival                      901.6 ps          901.5 ps
+Least, against the mean           -24.7 ps          -23.7 ps
+Greatest, against the mean        +153.5 ps         +24.2 ps
+Setup WNS, TNS after the stage    -26.1, -208.9 ps  -26.1, -209.2 ps
+Hold WNS after the stage          +5.7 ps           +5.7 ps
+================================  ================  ================
 
 Trials
 ------
@@ -144,8 +163,5 @@ the leaf buffers. A shorter maximum wire length for the repair of long clock
 wires was not tried, nor was a second tap alone without the channel taps.
 
 The spread was measured at SS on placement estimates only, and not at FF or on
-routed parasitics. The later stages of the top were not run on the new tree.
-The port register ``beat_valid_reg`` is still clocked at 1,055.1 ps against
-890.6 ps for the mean of column 1's port registers, because it lies at y 220 um,
-about 210 um south of their tree's driver, behind a repair repeater. This change does not
-touch the port registers' trees.
+routed parasitics, so the port registers' window at FF is unchecked. The later
+stages of the top were not run on the new tree.
