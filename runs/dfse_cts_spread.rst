@@ -163,5 +163,17 @@ the leaf buffers. A shorter maximum wire length for the repair of long clock
 wires was not tried, nor was a second tap alone without the channel taps.
 
 The spread was measured at SS on placement estimates only, and not at FF or on
-routed parasitics, so the port registers' window at FF is unchecked. The later
-stages of the top were not run on the new tree.
+routed parasitics, so the port registers' window at FF is unchecked.
+
+Global route on the new tree
+----------------------------
+
+The global route stage ran once on the committed tree (run 30, scripts of
+d612a20, four threads, 31 minutes), and was not routed further. Against run 27,
+the same stage on run 26's tree, its timing before repair was worse and after
+repair and legalization better::
+
+    before repair     worst slack max -310.45   worst slack min -48.98   tns max -43678.24
+    after legalizing  worst slack max -83.86    worst slack min -56.59   tns max -1036.34
+
+Run 27 read -189.36 ps before repair and -152.74 ps (TNS -2,221 ps) after.

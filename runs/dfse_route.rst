@@ -216,3 +216,70 @@ crossings     FAIL        the shift-mode entry for the resets: presetn matches n
                           crossing that an earlier entry has not taken, where the
                           full run had passed
 ============  ==========  ======================================================
+
+Third pass
+----------
+
+The top was built again from its floorplan on the tile's views from after the
+tile's ECO, with the scripts of 1943699 (layout settings as at that commit).
+Four changes came from the second pass: the clock script joins the supplies
+before it marks its buffers, the 32 tile scan outputs get port buffers after
+``buffer_ports`` (which passes over outputs held constant by case analysis),
+the registers on port paths get a clock tree of their own in each column, and
+the global route stage repairs setup only, leaving hold and slew to later
+stages.
+
+The clock tree stage (run 26) found 578 registers on port paths and built four
+port trees, whose means the padding brought within 27 ps of the others (886 to
+913 ps at SS on the stage's estimate). The stage ended at -38.4 ps of setup
+(TNS -302 ps) and +4.0 ps of hold, with 2.8% SLVT.
+
+Global routing (run 27) converged with no overflow. Its setup repair stopped at
+the first pass with ``GRT-0228`` (an edge usage of 65535, the router's count
+run below zero) while buffer removal was on. The same repair without buffer
+removal (``-skip_buffer_removal``, commit 1943699) ran through::
+
+    before repair     worst slack max -189.36   worst slack min -61.81   tns max -48256.73
+    after repair      -17.4 ps, 2 endpoints, 712 cells resized, 72 buffers, 16 clones
+    after legalizing  worst slack max -152.74   worst slack min -58.23   tns max -2221.21
+
+The worst path after legalization is the ``decision_data[6]`` output, whose
+register stands at y 374 um, 111 um below its pin, behind a BUFx6f that drives
+54.5 fF. The placer keeps the decision output registers beside the decision
+buffers rather than in the north strip.
+
+Detailed routing (run 28) took 52 minutes on eight threads with a peak of
+17.0 GB and ended with no violation (1,898,940 um of wire, 583,855 vias). On
+extracted parasitics::
+
+    worst slack max -35.49
+    worst slack min -94.55
+    tns max -362.28
+
+==================================================  ==========  ====================================
+Path                                                Slack       Group
+==================================================  ==========  ====================================
+``u_feeder.position[1]_reg`` to                     -35.5 ps    feeder position into the banks'
+``g_tile[5].u_sample_read.write_addr[8]_reg``                   write address
+``decision_data[6]_reg`` to ``decision_data[6]``    -27.6 ps    decision output
+``g_tile[4]...g_bank[1].u_bank.write_data[70]_reg``  -94.5 ps   hold at FF into the bank's write
+to its ``u_ram``                                                data (tile 4)
+==================================================  ==========  ====================================
+
+The sample bank read into the tile, -184.7 ps in the second pass, no longer
+appears among the misses. 725 pins exceed the 320 ps slew limit. The final and
+GDS stages ran on this routed database.
+
+ECO on the routed top
+---------------------
+
+The ECO stage of the tile (run 29) was tried on the routed top, with the
+level's displacement limit for legalization. Its first round made 26 threshold
+swaps (setup +10.1 ps on the extraction), then repaired 953 slew misses with
+2,031 buffers and 1,702 hold endpoints with 90 buffers, and read +11.1 ps of
+setup and +5.0 ps of hold on its estimate. The 13,128 nets on new or changed
+cells were routed again. Detailed routing fell from 35,364 to 63 violations in
+ten iterations, and then stood at 63 for three more, all in the bank pin
+channel of column 2 (x 395 um, y 442 to 447 um: shorts, end-of-line and spacing
+on M2 to M4 among the new buffers and the banks' write data). It was stopped
+after 80 minutes, and the top's final stage reads the routed database again.

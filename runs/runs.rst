@@ -44,6 +44,13 @@ Run    Level      Change                           Stage      WNS, ps   TNS, ps 
                   hold cells, touched nets routed
 25     dfse_tile  ECO round 2 on round 1's          eco        +9.4      0        +5.1  0           0     11,393 (72%)
                   extraction
+26     dfse       port registers on trees of       cts        -38.4     -302     +4.0  --          --    --
+                  their own, tile views after ECO
+27     dfse       global route, setup repair       groute     -152.7    -2,221   -58.2 0           --    --
+                  without buffer removal
+28     dfse       detailed route, fill, extracted  route      -35.5     -362     -94.5 0           0     189,028 (50%)
+29     dfse       ECO round 1 on run 28            eco        +11.1 (5) 0        +5.0  --          63    --
+30     dfse       three taps per column (trial)    groute     -83.9     -1,036   -56.6 0           --    --
 =====  =========  ===============================  =========  ========  =======  ====  ==========  ====  ====================
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -56,6 +63,10 @@ Run 8 reached -286 ps and -37,564 ps at the end of global placement.
 Runs 9 and 10 are at commits 3826211 and 1762b98 (``dfse_place.rst``).
 (4) Run 14 left 344 nets open at sign-off's LVS, so its database was not kept.
 Runs 24 and 25 replace it (``dfse_tile_eco.rst``), at 4762eaf.
+(5) On the repair's own estimate, before routing. Its detailed routing stood at
+63 violations and was stopped (``dfse_route.rst``, third pass).
+Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
+placed top (``dfse_cts_spread.rst``).
 Runs 11 to 14 are at ece052b to cfcc7d8 (``dfse_tile_stitch.rst``,
 ``dfse_tile_cts.rst``, ``dfse_tile_route.rst``), runs 15 to 17 at 6cc822c,
 ea71ff9 and 56f84d8 (``dfse_cts.rst``), runs 18 and 19 at 5a46968 (``dfse_route.rst``), runs 20 to 23
