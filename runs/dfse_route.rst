@@ -266,15 +266,16 @@ Path                                                Slack       Group
 to its ``u_ram``                                                data (tile 4)
 ==================================================  ==========  ====================================
 
-The sample bank read into the tile, -184.7 ps in the second pass, no longer
-appears among the misses. 725 pins exceed the 320 ps slew limit. The final and
+The sample bank read into the tile misses by 17.8 ps
+(``g_tile[0].u_sample_read.read_bank[0]_reg``), against 184.7 ps in the second
+pass. 725 pins exceed the 320 ps slew limit. The final and
 GDS stages ran on this routed database.
 
 ECO on the routed top
 ---------------------
 
-The ECO stage of the tile (run 29) was tried on the routed top, with the
-level's displacement limit for legalization. Its first round made 26 threshold
+The ECO stage that closes the tile (``eco.tcl``) was tried on the routed top
+(run 29), with the top's displacement limit for legalization. Its first round made 26 threshold
 swaps (setup +10.1 ps on the extraction), then repaired 953 slew misses with
 2,031 buffers and 1,702 hold endpoints with 90 buffers, and read +11.1 ps of
 setup and +5.0 ps of hold on its estimate. The 13,128 nets on new or changed

@@ -203,6 +203,13 @@ flat_timing SS              routed top of run 22 with its SPEF,     64 loops, +1
                                                                     partly without parasitics), 12 min
 scan_shift dfse             routed top of run 22, trace only        35 chains, 60,688 of 60,688 scan flops,   b4dfdaf
                                                                     the simulation not run
+flat_timing SS              the same, SPEFs read whole              64 loops, +17.0 to +106.9 ps; setup WNS   55c0343
+                                                                    -196.9 ps, TNS -16.6 ns; no driver partly
+                                                                    without parasitics; FAIL (setup), 12 min,
+                                                                    16.0 GB
+scan_shift dfse             routed top of run 28                    PASS: 35 chains, 60,688 of 60,688 scan    1943699
+                                                                    flops, every chain shifts; 87 min,
+                                                                    9.9 GB
 ==========================  ======================================  ========================================  =======
 
 The top was not placed or stitched in this build, so the top's scan shift ran

@@ -12,13 +12,12 @@ sample banks and 8 decision buffers.
 
 ![dfse_tile routed: eight engines in a 179 x 91 um tile, scan chains and clock tree in, every net on M2 to M5](runs/dfse_tile_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size with no
-router violation. The tile meets 1.0 GHz after its ECO stage (setup +9.4 ps at SS,
-hold +5.1 ps at FF, no slew miss), with DRC and LVS clean in its sign-off runs. The
-top misses setup by 184.7 ps and hold by 72.6 ps on extracted parasitics, both in
-the sample banks: the read into the tile shares one cycle with the bank and the wire
-over the tile row, and the write data reach the banks early at FF. Neither level
-passes sign-off (signoff/pending, and Status below).
+The tile is **signed off**: its sign-off run on the database of its ECO stage
+ends in SIGNOFF PASS (setup +9.4 ps at SS, hold +5.1 ps at FF, runs/dfse_tile_signoff.log).
+The top, and so the design, is **not signed off**. It is routed to GDS at full size
+with no router violation, and on extracted parasitics it misses setup by 35.5 ps
+and hold by 94.5 ps (run 28), the hold at the sample banks' write data. Its DRC
+has not been judged (signoff/pending, and Status below).
 
 The RTL is frozen at commit 48fa2d0. One change followed, with its reason from the
 top's global route (d265233, specification, RTL freeze). A later RTL change needs
@@ -33,22 +32,22 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +9.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run after the ECO, whole run on the ECO database, e43e08f |
+| Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +9.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on the ECO database (layout of aff3f66), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | WNS -184.7 ps, TNS -8.0 ns routed and extracted (sample bank read into the tile); -0.5 ps placed with ideal clocks | top final stage, run 22, RTL and scripts of d265233 |
-| Hold, top | met at FF | WNS -72.6 ps routed and extracted (bank write data) | same |
-| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.0 to +106.9 ps (g_tile[6] engine 3 worst); the run fails on the top's setup (WNS -234.5 ps) and on 2,362 drivers partly without parasitics; FF not run | own flat timing on the routed top of run 22 |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | WNS -35.5 ps, TNS -0.36 ns routed and extracted (feeder position into the banks' write address); -0.5 ps placed with ideal clocks | top final stage, run 28, scripts of 1943699 |
+| Hold, top | met at FF | WNS -94.5 ps routed and extracted (bank write data of tile 4) | same |
+| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.0 to +106.9 ps (g_tile[6] engine 3 worst), every loaded driver annotated; the run fails on the top's setup (WNS -196.9 ps); not run on run 28, FF not run | own flat timing on the routed top of run 22, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, d265233 |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, d265233 |
-| SLVT share | <= 28% of cells | tile 26.9% after the ECO; top 2.5% after its clock tree | ECO record (4762eaf), top clock tree stage (run 20) |
+| SLVT share | <= 28% of cells | tile 26.9% after the ECO; top 2.8% after its clock tree | ECO record (4762eaf), top clock tree stage (run 26) |
 | Tile outline | about 2:1, 58% at start | 1.97:1 (179.28 x 90.99 um die), 63.6% at start, 72.4% after the ECO | tile sign-off run after the ECO |
 | Top outline | about 1.5:1, channels <= 10 um | 1.6:1 (776.84 x 485.46 um), 9.9 um channels | top floorplan |
 | Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations; top routed on M2-M7 with 0 violations, M8-M9 for the grid | route stage of each level |
 | Pins | samples and decisions north in bit order, the rest west | floorplan check passes at both levels | CI floorplan check |
-| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.26%; top not measured (sign-off could not count the current of 1,157 clock buffers left off the supplies) | sign-off runs |
-| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops; top: 3 chains of its own (3,440, 3,440 and 320 flops) and the 32 tile chains, gated by scan_en; chain trace of the routed top passes (60,688 of 60,688 scan flops); shift simulation on the tile and on the top's synthesized netlists | own scan shift check |
+| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.26%; top not yet reported (its grid check passes on run 28, every supply pin on its net) | sign-off runs |
+| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops; top: 3 chains of its own (3,440, 3,440 and 320 flops) and the 32 tile chains, gated by scan_en; shift simulation of the routed top passes (60,688 of 60,688 scan flops, every chain shifts) | own scan shift check on run 28 |
 | Planned size | about 240,000 placed cells | about 800,000 (tile 93,686 placed, eight tiles and the top) | tile sign-off run after the ECO |
-| Sign-off | SIGNOFF PASS at both levels | tile FAIL in its whole run after the ECO only on two pending rows since removed and on a fault since fixed (a6c1d00), with its record row still that of the routed tile; top no whole run: the full run was stopped in its DRC (grid FAIL and ir ERROR on the clock buffers left off the supplies, 12 checks PASS), and the rest ran apart (slack, electrical, clocks and crossings FAIL; LVS, parasitics, corners, sdc, constrained and exceptions PASS) | signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 27 checks; top no whole run: on run 28 every check but drc, mutants, coverage and bench was started (--only); lock, size, design, structure, equiv, rtl, gatesim, placement and lvs pass, grid and crossings pass but for their pending rows (since removed), and the timing, power and IR checks had not reported at this commit; drc not run | runs/dfse_tile_signoff.log, build/signoff/dfse_run28, signoff/pending |
 
 ## Status
 
@@ -69,16 +68,15 @@ Closed:
   setup, hold and slew on the routed tile (runs/dfse_tile_eco.rst), fill, GDS,
   DRC and LVS clean, and its views for the top (LEF, Liberty at SS, TT and FF,
   each written in a session with one corner, netlist and SPEF).
-- The top from RTL to GDS at full size: scan chains stitched (two on clk, one
-  on pclk, the tile chains gated by scan_en), its clock tree built as the plan
-  draws it (a balanced trunk in the channel between the tile rows, a tap per
-  column channel, flop, SRAM and tile branches padded to one mean latency, every
-  tap whole since the script fixes its buffers before the tree builder), and
-  routing to GDS with no router violation (runs/dfse_route.rst, picture
+- The tile's sign-off: SIGNOFF PASS with --record on its ECO database, 27
+  checks passing (runs/dfse_tile_signoff.log, figures in runs/signoff.csv).
+- The top from RTL to GDS at full size on the tile's final views: scan chains
+  stitched (two on clk, one on pclk, the tile chains gated by scan_en and
+  buffered at their ports), its clock tree built as the plan draws it (a
+  balanced trunk in the channel between the tile rows, a tap per column channel,
+  flop, SRAM, tile and port register branches padded to one mean latency), and
+  routing to GDS with no router violation (run 28, runs/dfse_route.rst, picture
   runs/dfse_route.png).
-- A whole sign-off run of the tile after its ECO, and of the top every check but
-  DRC (a full run stopped in DRC and a run of the remaining checks), with every
-  miss in signoff/pending.
 - Own checks in scripts/: scan shift simulation through every chain, a
   four-state reset simulation in Icarus, the level figures (SLVT share,
   utilization, clock insertion and skew) and flat timing of the top through its
@@ -88,22 +86,23 @@ Closed:
   command and the own checks.
 
 Open (signoff/pending lists the sign-off items with their figures):
-- The top misses setup by 184.7 ps on the sample bank read into the tile: the
-  bank, its read mux and the wire over the tile row share one cycle with the
-  tile's input, and the bank's read flops are clocked about 155 ps after the
-  tile's flops. It needs a register between the bank and the tile, with the
-  tile waiting one more cycle for its answer (latency 618 of 640), which changes
-  both levels.
-- The top misses hold at FF by 72.6 ps at the banks' write data. The repair at
-  global route meets it on its own estimate (2,124 buffers, 65 minutes) but
-  its legalization and rerouting cost 120 ps of setup elsewhere; that database
-  was not routed (run 23).
-- The top's trees agree in their means but spread inside each column (the bank
-  flops up to 1,032 ps at SS against a mean of about 830 ps).
-- The top was routed with the tile's views from before the tile's ECO. Its
-  final and GDS stages must be run again on the ECO's views.
-- A sign-off run of the top needs about 22 GB for the command itself; two runs
-  beside other jobs were stopped by the kernel for memory.
+- The top misses setup by 35.5 ps (the feeder's position into the banks' write
+  address, and the decision outputs, whose registers the placer keeps 111 um
+  from their pins) and hold at FF by 94.5 ps at the banks' write data, where
+  the SRAM clock comes 131 ps after the write data registers' clock (run 28).
+  The sample bank read into the tile misses by 17.8 ps, against 184.7 ps in run
+  22, since the setup repair on global routes now buffers its read mux wires.
+- The ECO stage that closes the tile did not converge on the top: its detailed
+  routing stood at 63 violations in a bank pin channel after 80 minutes (run
+  29). The top's final stage reads the routed database.
+- The top's column trees spread inside each column. Three taps per column
+  (d612a20) narrow the spread at the clock tree stage (port registers within
+  24 ps of their mean at SS, setup -26.1 ps against -38.4 ps), and its global
+  route reads -83.9 ps against -152.7 ps (run 30), but no top has been routed on
+  them.
+- The top's DRC has not been judged. Its deck runs on 765 windows, about five
+  hours on this machine with nothing else running, and a sign-off run of the
+  top holds up to 34 GB.
 - The top's own registers have no clock gates. The tile gates every engine's
   front end.
 - The planned size is missed by a factor of about three. The engine is 6,358
