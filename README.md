@@ -103,6 +103,9 @@ Open (signoff/pending lists the sign-off items with their figures):
 - The top's DRC has not been judged. Its deck runs on 765 windows, about five
   hours on this machine with nothing else running, and a sign-off run of the
   top holds up to 34 GB.
+- The tile's signed-off database came from the two ECO rounds run one at a
+  time. The ECO stage as committed (both rounds in one call, a round without
+  changed nets left unrouted) has not yet run through on the tile.
 - The top's own registers have no clock gates. The tile gates every engine's
   front end.
 - The planned size is missed by a factor of about three. The engine is 6,358
