@@ -47,7 +47,7 @@ are estimates.
 | Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.26%; top not yet reported (its grid check passes on run 28, every supply pin on its net) | sign-off runs |
 | Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops; top: 3 chains of its own (3,440, 3,440 and 320 flops) and the 32 tile chains, gated by scan_en; shift simulation of the routed top passes (60,688 of 60,688 scan flops, every chain shifts) | own scan shift check on run 28 |
 | Planned size | about 240,000 placed cells | about 800,000 (tile 93,686 placed, eight tiles and the top) | tile sign-off run after the ECO |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 27 checks; top no whole run: on run 28 every check but drc, mutants, coverage and bench was started (--only); lock, size, design, structure, equiv, rtl, gatesim, placement and lvs pass, grid and crossings pass but for their pending rows (since removed), and the timing, power and IR checks had not reported at this commit; drc not run | runs/dfse_tile_signoff.log, build/signoff/dfse_run28, signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 27 checks; top no whole run: on run 28 every check but drc, mutants, coverage and bench was started (--only); lock, size, design, structure, equiv, rtl, gatesim, placement, lvs, parasitics and corners pass, grid and crossings pass but for their pending rows (since removed), slack and electrical fail on their pending rows (setup -35.5 ps, hold -94.5 ps at FF, 725 slew misses), and clocks, power and IR had not reported at this commit; drc not run | runs/dfse_tile_signoff.log, build/signoff/dfse_run28, signoff/pending |
 
 ## Status
 
