@@ -150,7 +150,7 @@ $(TOP)/pdn.odb: $(TOP)/floorplan.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(SETUP) flow/common/pdn.tcl flow/dfse/pdn.tcl,$(OPENROAD) flow/common/pdn.tcl,$(call early_settings,dfse))
 
 $(TOP)/global_place.odb: $(TOP)/pdn.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/global_place.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/global_place.tcl,$(call early_settings,dfse))
+	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/global_place.tcl flow/dfse/global_place.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/global_place.tcl,$(call early_settings,dfse))
 
 $(TOP)/stitch.odb: $(TOP)/global_place.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/stitch.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/stitch.tcl,$(call layout_settings,dfse))
@@ -159,7 +159,7 @@ $(TOP)/place.odb: $(TOP)/stitch.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/place.tcl flow/common/vt.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/place.tcl,$(call layout_settings,dfse))
 
 $(TOP)/cts.odb: $(TOP)/place.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/cts.tcl flow/common/vt.tcl,env SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/common/cts.tcl,$(call layout_settings,dfse))
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/cts.tcl flow/common/vt.tcl flow/dfse/clock.tcl,env SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/common/cts.tcl,$(call layout_settings,dfse))
 
 $(TOP)/global_route.odb: $(TOP)/cts.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/global_route.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/global_route.tcl,$(call layout_settings,dfse))
