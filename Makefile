@@ -150,7 +150,7 @@ $(TOP)/pdn.odb: $(TOP)/floorplan.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(SETUP) flow/common/pdn.tcl flow/dfse/pdn.tcl,$(OPENROAD) flow/common/pdn.tcl,$(call early_settings,dfse))
 
 $(TOP)/global_place.odb: $(TOP)/pdn.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/global_place.tcl flow/dfse/global_place.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/global_place.tcl,$(call early_settings,dfse))
+	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/global_place.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/global_place.tcl,$(call early_settings,dfse))
 
 $(TOP)/stitch.odb: $(TOP)/global_place.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/stitch.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/stitch.tcl,$(call layout_settings,dfse))

@@ -67,18 +67,6 @@ if {[limit_slvt $slvt_limit] > 0} {
     repair_timing -setup -repair_tns 100
 }
 detailed_placement -max_displacement $place_displacement
-
-# Repair buffers that land over macros are legalized up to the displacement limit away, and the
-# wires they were to split come back longer. A level whose macros leave such gaps repairs its
-# slews once more on the legalized placement (repair_after_legalization).
-if {[info exists repair_after_legalization] && $repair_after_legalization} {
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -repair_tns 100
-    detailed_placement -max_displacement $place_displacement
-}
 optimize_mirroring
 check_placement -verbose
 

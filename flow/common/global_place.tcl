@@ -49,11 +49,6 @@ puts "port buffers added for outputs that buffer_ports left out: $added"
 
 global_placement -timing_driven {*}$place_modes -density $place_density
 
-# a level's own moves after global placement
-if {[file exists flow/$level/global_place.tcl]} {
-    source flow/$level/global_place.tcl
-}
-
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -90,6 +90,7 @@ set tap_nets {}
 set north_nets {}
 set channel_nets {}
 set tile_nets {}
+set sram_nets {}
 set port_nets {}
 foreach half {0 1} {
     set pair_x [expr {([lindex $channels [expr {2 * $half}]] + [lindex $channels [expr {2 * $half + 1}]]) / 2}]
@@ -104,6 +105,9 @@ foreach half {0 1} {
         set tile_net [clock_net clock_tile_$column]
         clock_buffer clock_tile_$column $x [expr {$trunk_y + 1.08}] $pair_net $tile_net
         lappend tile_nets $tile_net
+        set sram_net [clock_net clock_sram_$column]
+        clock_buffer clock_sram_$column $x [expr {$trunk_y - 1.08}] $pair_net $sram_net
+        lappend sram_nets $sram_net
         set port_net [clock_net clock_port_$column]
         clock_buffer clock_port_$column $x [expr {$trunk_y + 2.16}] $pair_net $port_net
         lappend port_nets $port_net
@@ -205,9 +209,9 @@ foreach inst [$block getInsts] {
 }
 
 # Every other sink goes to a tap of its column, by location, and the port registers to their
-# column's port net. The SRAM clock pins are left off every net until the trees stand, since the
-# builder gives macros on a shared net a tree of their own, clocked well ahead of the flops that
-# write and read them. A port register in the band along the tiles stays on the
+# column's port net. The column's SRAM clock pins get a net and tree of their own, since the
+# builder would give macros on a shared net a tree of their own anyway, clocked well ahead of
+# the flops that write and read them. A port register in the band along the tiles stays on the
 # band's tap, since on the port tree, about 210 um from its driver, it came 164 ps after the
 # other port registers (beat_valid_reg, run 26).
 set bounds [lrange $channels 1 end]
@@ -252,7 +256,7 @@ puts "clock: [llength $sinks] sinks, [llength $tile_pins] tile pins, $sram_count
     [expr {$moved_channel(0) + $moved_channel(1) + $moved_channel(2) + $moved_channel(3)}] in the channels beside them, north of y $band_split um"
 
 # Each column's port registers hang on a tree that the builder grows from a driver among them,
-# fed by repeaters up the column channel.
+# fed by repeaters up the column channel, between those of the SRAM tree.
 set port_tree_nets {}
 foreach column {0 1 2 3} {
     if {$moved_ports($column) == 0} {
@@ -288,6 +292,51 @@ foreach column {0 1 2 3} {
         $column $moved_ports($column) $driver_x $driver_y $step]
 }
 
+# The builder spanned a column's ten SRAM pins with long unbuffered wires, 382 ps of slew at
+# SS, and at FF the banks were then clocked 250 ps after the flops that write them. Each
+# column's SRAMs get a tree of fixed shape instead: repeaters up the column channel, a driver
+# under the SRAM band, and a buffer beside every SRAM clock pin.
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach column {0 1 2 3} {
+    set lowest 1e9
+    set total_x 0.0
+    foreach iterm $sram_pins($column) {
+        set box [$iterm getBBox]
+        set lowest [expr {min($lowest, [$box yMin] / double($scale))}]
+        set total_x [expr {$total_x + [$box xMin] / double($scale)}]
+    }
+    set middle_x [expr {$total_x / [llength $sram_pins($column)]}]
+    set driver_y [expr {$lowest - 3.0}]
+
+    set feed [lindex $sram_nets $column]
+    set x [lindex $channels $column]
+    set y $trunk_y
+    set step 0
+    while {$driver_y - $y > 80.0} {
+        set y [expr {$y + 80.0}]
+        set net [clock_net clock_sram_${column}_up_$step]
+        clock_buffer clock_sram_${column}_up_$step $x $y $feed $net
+        set feed $net
+        incr step
+    }
+    set driver_net [clock_net clock_sram_${column}_drive]
+    clock_buffer clock_sram_${column}_drive $middle_x $driver_y $feed $driver_net
+
+    set index 0
+    foreach iterm $sram_pins($column) {
+        set box [$iterm getBBox]
+        set name clock_sram_${column}_leaf_$index
+        set leaf_net [clock_net $name]
+        set leaf [odb::dbInst_create $block $leaf_master $name]
+        $leaf setOrigin [$box xMin] [$box yMin]
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $driver_net
+        [$leaf findITerm Y] connect $leaf_net
+        $iterm connect $leaf_net
+        incr index
+    }
+}
+
 # The builder clones the driver of a clock net whose sinks lie far apart, and moves it to the
 # nearest cluster, unless the driver is fixed: the east column's tap was split that way onto two
 # copies, moved 174 um, and 277 flops hung on the copies without a tree. The script's buffers are
@@ -300,7 +349,7 @@ foreach inst [$block getInsts] {
         incr fixed
     }
 }
-puts "clock: $fixed buffers of the trunk and taps legalized and fixed"
+puts "clock: $fixed buffers of the trunk, taps and SRAM trees legalized and fixed"
 
 # trees under the taps, and the pclk tree of the west strip
 set tree_nets [list [[$block findNet pclk] getName]]
@@ -309,56 +358,6 @@ foreach net [concat $tap_nets $north_nets $channel_nets $port_tree_nets] {
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
-
-# Each SRAM clock pin hangs on the tree of the registers that write it. Its own fixed tree,
-# balanced to the taps' mean at SS, clocked the banks 131 ps after their write data registers at
-# FF once repair had buffered its long wires (run 28), against the macro's 50 ps of hold. A
-# buffer beside the pin is fed from the net that feeds the leaf buffer of most of the registers
-# whose outputs reach the SRAM's inputs, so that pin and registers sit one buffer below one net.
-set sram_master [$db findMaster BUFx8_ASAP7_75t_L]
-set sram_index 0
-foreach column {0 1 2 3} {
-    foreach iterm $sram_pins($column) {
-        set sram [$iterm getInst]
-        set nets {}
-        foreach input [$sram getITerms] {
-            if {[$input isInputSignal] && $input ne $iterm && [$input getNet] ne "NULL"} {
-                lappend nets [$input getNet]
-            }
-        }
-        set leaves [dict create]
-        dict for {name register} [registers_reached $nets backward] {
-            set pin [$register findITerm CLK]
-            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-                set clock [$pin getNet]
-                dict incr leaves [$clock getName]
-            }
-        }
-        if {![dict size $leaves]} {
-            error "clock: no clocked register reaches [$sram getName]"
-        }
-        set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-        set leaf_driver [[[$block findNet $leaf_name] getFirstOutput] getInst]
-        set feed [[$leaf_driver findITerm A] getNet]
-        set name clock_sram_$sram_index
-        set net [clock_net $name]
-        set box [$iterm getBBox]
-        set inst [odb::dbInst_create $block $sram_master $name]
-        $inst setOrigin [$box xMin] [$box yMin]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $feed
-        [$inst findITerm Y] connect $net
-        $iterm connect $net
-        puts "clock: [$sram getName] on $name, fed beside [$leaf_driver getName] ([dict get $leaves $leaf_name] of [tcl::mathop::+ {*}[dict values $leaves]] writing registers on its leaf)"
-        incr sram_index
-    }
-}
-if {$sram_index != $sram_count} {
-    error "clock: $sram_index of $sram_count SRAM clock pins hung on a tree"
-}
-
-# the SRAM buffers were added by odb behind the estimator's back
-estimate_parasitics -placement
 
 # Long wires inside the trees get repeaters once the trees stand, when every tap has a single
 # load. Asked of the builder, the repair ran first and split the taps' loads onto clones.
@@ -398,8 +397,8 @@ regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $clock_pin -> tile_greates
 set tile_insertion [expr {($tile_least + $tile_greatest) / 2}]
 puts [format "clock: tile insertion %.1f to %.1f ps, %.1f counted" $tile_least $tile_greatest $tile_insertion]
 
-set balanced_nets [concat $tap_nets $north_nets $channel_nets $port_nets $tile_nets]
-set offsets [concat [lrepeat 16 0.0] [lrepeat 4 $tile_insertion]]
+set balanced_nets [concat $tap_nets $north_nets $channel_nets $sram_nets $port_nets $tile_nets]
+set offsets [concat [lrepeat 20 0.0] [lrepeat 4 $tile_insertion]]
 proc tap_latencies {} {
     global balanced_nets offsets
     set_propagated_clock [all_clocks]
@@ -421,7 +420,7 @@ proc tap_latencies {} {
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set pad_delay 26.0
 set latencies [tap_latencies]
-puts "clock: mean latency of the taps, north taps, channel taps, port nets and tiles before padding [lmap value $latencies {format %.1f $value}] ps"
+puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets and tiles before padding [lmap value $latencies {format %.1f $value}] ps"
 set slowest [tcl::mathfunc::max {*}$latencies]
 foreach net $balanced_nets latency $latencies {
     set count [expr {int(round(($slowest - $latency) / $pad_delay))}]
@@ -448,7 +447,7 @@ foreach net $balanced_nets latency $latencies {
     puts "clock: [$tap getName] padded with $count buffers"
 }
 set latencies [tap_latencies]
-puts "clock: mean latency of the taps, north taps, channel taps, port nets and tiles after padding [lmap value $latencies {format %.1f $value}] ps"
+puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets and tiles after padding [lmap value $latencies {format %.1f $value}] ps"
 
 # every tap keeps all the sinks that were moved to it
 set expected {}
@@ -461,46 +460,20 @@ foreach column {0 1 2 3} {
 foreach column {0 1 2 3} {
     lappend expected $moved_channel($column)
 }
-# The SRAM clock pins hang inside these trees and are counted apart.
-set sram_sinks [dict create]
-foreach column {0 1 2 3} {
-    foreach iterm $sram_pins($column) {
-        dict set sram_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
-    }
-}
-set srams_found 0
 foreach net [concat $tap_nets $north_nets $channel_nets] count $expected {
-    set found 0
-    foreach name [tree_sinks $net] {
-        if {[dict exists $sram_sinks $name]} {
-            incr srams_found
-        } else {
-            incr found
-        }
-    }
+    set found [llength [tree_sinks $net]]
     puts "clock: [$net getName] clocks $found of the $count sinks moved to it"
     if {$found != $count} {
         error "clock: [$net getName] clocks $found sinks, $count were moved to it"
     }
 }
 foreach net $port_nets column {0 1 2 3} {
-    set count 0
-    foreach name [tree_sinks $net] {
-        if {[dict exists $sram_sinks $name]} {
-            incr srams_found
-        } else {
-            incr count
-        }
-    }
+    set count [llength [tree_sinks $net]]
     puts "clock: [$net getName] clocks $count of the $moved_ports($column) port registers"
     if {$count != $moved_ports($column)} {
         error "clock: [$net getName] clocks $count sinks, $moved_ports($column) port registers were moved to it"
     }
 }
-if {$srams_found != $sram_count} {
-    error "clock: the trees clock $srams_found of the $sram_count SRAM clock pins"
-}
-puts "clock: the trees clock all $sram_count SRAM clock pins"
 
 # no net shares a name with an instance
 set clashes 0

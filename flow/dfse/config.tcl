@@ -46,10 +46,6 @@ set slvt_limit 0.27
 # Repeaters on nets that cross the bank band land over the banks, up to 86 um from the
 # nearest row, beyond the legalizer's default reach of 27 um.
 set place_displacement {120 120}
-# A repeater legalized 110 um south of the bank band left a BUFx5 driving 230 um of wire, 610 ps
-# of slew at SS on the routed top (place36192, run 28); slews are repaired again after the
-# clock tree stage's last legalization.
-set repair_after_legalization 1
 set place_density 0.60
 
 # The top's cells fill about 1% of its core, so its congestion comes from pin
