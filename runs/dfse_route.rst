@@ -284,3 +284,49 @@ ten iterations, and then stood at 63 for three more, all in the bank pin
 channel of column 2 (x 395 um, y 442 to 447 um: shorts, end-of-line and spacing
 on M2 to M4 among the new buffers and the banks' write data). It was stopped
 after 80 minutes, and the top's final stage reads the routed database again.
+
+Fourth pass: SRAM clocks and port registers (run 31, trial)
+-----------------------------------------------------------
+
+Run 28's sign-off timing shows where its hold miss comes from: the SRAM clock
+of ``g_tile[4]...g_bank[1].u_bank.u_ram`` arrives 197 ps after the clock of
+its write data register at SS (913 against 716 ps), 162 ps at TT and 140 ps at
+FF, while the clock tree stage had balanced the SRAM trees to the taps' mean on
+its placement estimate. Its output miss comes from ``decision_data[6]_reg``,
+placed 296 um east and 124 um south of its pin: 94 of the 128 decision output
+registers lay below the north strip that the plan gives them.
+
+Run 31 (commit e3223f5, from global placement) tried three changes together:
+
+- each SRAM clock pin on a buffer beside it, fed from the net that feeds the
+  leaf buffer of most of the registers that write the SRAM, in place of the
+  SRAM trees of fixed shape;
+- after global placement, each register of a north-edge port and the buffers
+  and inverters between it and its pin moved under the pin (110 ports moved,
+  19 already near; the 448 sample inputs reach their registers through a load
+  enable gate and were left where they were);
+- a second slew repair after the clock tree stage's last legalization.
+
+The placed top met timing (+2.0 ps, ideal clocks). The clock tree stage ended
+at +0.6 ps of setup and -3.3 ps of hold, against -38.4 ps and +4.0 ps in run 26,
+with 10,703 hold buffers (run 26: 8,454). Global routing converged with no
+overflow, but::
+
+    before repair     worst slack max -229.44   worst slack min -110.51   tns max -32330.69
+    after repair      worst slack max -167.88   worst slack min  -81.19   tns max  -4100.70
+
+against -152.7, -58.2 and -2,221 in run 27. Two causes show in its paths:
+
+- The SRAM buffers stand 50 to 180 um from the buffers that feed them, since a
+  bank's write registers lie spread over up to 15 leaves and away from its
+  clock pin. On global routes the SRAM clock of ``g_tile[0]...g_bank[1]``
+  arrives at 993 ps at SS, later than the flops, and hold at the banks' write
+  address and data misses by 81.2 ps.
+- ``u_drain.stage_beat_pair[0]_reg`` now reaches the 128 decision registers
+  spread over the whole north edge: its paths to ``decision_data[17]_reg`` and
+  the others miss by up to 167.9 ps after repair.
+
+Run 31 was not routed, and the flow keeps run 28's SRAM trees and placement.
+The hold miss at the banks needs an SRAM clock that is judged on routed
+parasitics; the decision outputs need their registers near the pins and the
+drain's control fanned out to them.

@@ -51,6 +51,11 @@ Run    Level      Change                           Stage      WNS, ps   TNS, ps 
 28     dfse       detailed route, fill, extracted  route      -35.5     -362     -94.5 0           0     189,028 (50%)
 29     dfse       ECO round 1 on run 28            eco        +11.1 (5) 0        +5.0  --          63    --
 30     dfse       three taps per column (trial)    groute     -83.9     -1,036   -56.6 0           --    --
+31     dfse       SRAM clocks on the write         cts        +0.6      0        -3.3  --          --    189,308 (51%)
+                  registers' tree, north port
+                  registers under their pins
+                  (trial)
+31     dfse       global route, setup repair       groute     -167.9    -4,101   -81.2 0           --    --
 =====  =========  ===============================  =========  ========  =======  ====  ==========  ====  ====================
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -66,7 +71,8 @@ Runs 24 and 25 replace it (``dfse_tile_eco.rst``), at 4762eaf.
 (5) On the repair's own estimate, before routing. Its detailed routing stood at
 63 violations and was stopped (``dfse_route.rst``, third pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
-placed top (``dfse_cts_spread.rst``).
+placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
+(``dfse_route.rst``, fourth pass).
 Runs 11 to 14 are at ece052b to cfcc7d8 (``dfse_tile_stitch.rst``,
 ``dfse_tile_cts.rst``, ``dfse_tile_route.rst``), runs 15 to 17 at 6cc822c,
 ea71ff9 and 56f84d8 (``dfse_cts.rst``), runs 18 and 19 at 5a46968 (``dfse_route.rst``), runs 20 to 23
