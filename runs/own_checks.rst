@@ -210,6 +210,22 @@ flat_timing SS              the same, SPEFs read whole              64 loops, +1
 scan_shift dfse             routed top of run 28                    PASS: 35 chains, 60,688 of 60,688 scan    1943699
                                                                     flops, every chain shifts; 87 min,
                                                                     9.9 GB
+flat_timing SS              routed top of run 28 with its SPEF,     64 loops, +17.3 to +109.5 ps, worst in    1943699
+                            the routed tile after its ECO with its  g_tile[2] engine 3 (runs/
+                            SPEF under each copy                    dfse_engine_loops.txt); setup WNS -50.5
+                                                                    ps at sample_valid into beat_data, TNS
+                                                                    -3.2 ns; FAIL (setup), 14 min, 16.6 GB
+flat_timing FF              the same                                hold WNS -94.5 ps at the banks' write
+                                                                    data (tile 4), TNS -28.0 ns; FAIL
+                                                                    (hold), 10 min, 16.1 GB
+level_report dfse           ``final.odb`` of run 28 with its SPEF   PASS: SLVT 3.49% of 55,286 cells,         1943699
+                                                                    utilization 4.1% outside the macros,
+                                                                    ``clk`` insertion 666.3 to 997.1 ps,
+                                                                    skew 330.8 ps over all registers;
+                                                                    ``pclk`` 101.7 to 125.9 ps
+level_report dfse_tile      ``final.odb`` after the ECO with its    PASS: SLVT 26.95% of 93,686 cells,        aff3f66
+                            SPEF                                    utilization 72.4%, ``clk`` insertion
+                                                                    296.8 to 425.8 ps, skew 129.0 ps
 ==========================  ======================================  ========================================  =======
 
 The top was not placed or stitched in this build, so the top's scan shift ran

@@ -14,10 +14,14 @@ sample banks and 8 decision buffers.
 
 The tile is **signed off**: its sign-off run on the database of its ECO stage
 ends in SIGNOFF PASS (setup +9.4 ps at SS, hold +5.1 ps at FF, runs/dfse_tile_signoff.log).
-The top, and so the design, is **not signed off**. It is routed to GDS at full size
-with no router violation, and on extracted parasitics it misses setup by 35.5 ps
-and hold by 94.5 ps (run 28), the hold at the sample banks' write data. Its DRC
-has not been judged (signoff/pending, and Status below).
+The top, and so the design, is **not signed off**. It is routed to GDS at full
+size with no router violation (run 28), and its whole sign-off run
+(runs/dfse_signoff.log) passes 25 checks, DRC and LVS among them, and leaves four
+open on their pending rows: setup misses by 35.5 ps at SS and hold by 94.5 ps at
+FF (the sample banks' write data), 725 pins exceed the slew limit, the port
+registers' clocks spread up to 150.6 ps from their mean, and the static drop is
+3.05% against 2%. The run's verdict is FAIL only on the stale pending row of
+DRC, which is since removed (Status below).
 
 The RTL is frozen at commit 48fa2d0. One change followed, with its reason from the
 top's global route (d265233, specification, RTL freeze). A later RTL change needs
@@ -36,18 +40,19 @@ are estimates.
 | Hold, tile | met at FF | WNS +5.1 ps | same |
 | Core clock, top | 1.0 GHz at SS, WNS >= 0 | WNS -35.5 ps, TNS -0.36 ns routed and extracted (feeder position into the banks' write address); -0.5 ps placed with ideal clocks | top final stage, run 28, scripts of 1943699 |
 | Hold, top | met at FF | WNS -94.5 ps routed and extracted (bank write data of tile 4) | same |
-| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.0 to +106.9 ps (g_tile[6] engine 3 worst), every loaded driver annotated; the run fails on the top's setup (WNS -196.9 ps); not run on run 28, FF not run | own flat timing on the routed top of run 22, script of 55c0343 |
+| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps (g_tile[2] engine 3 worst, runs/dfse_engine_loops.txt); the run fails on the top's setup at SS (WNS -50.5 ps, sample_valid into beat_data) and its hold at FF (WNS -94.5 ps) | own flat timing on the routed top of run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, d265233 |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, d265233 |
-| SLVT share | <= 28% of cells | tile 26.9% after the ECO; top 2.8% after its clock tree | ECO record (4762eaf), top clock tree stage (run 26) |
+| SLVT share | <= 28% of cells | tile 26.95% routed after its ECO; top 3.49% routed (1,927 of 55,286 cells) | own level figures on each final database (tile after its ECO, top run 28) |
+| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 296.8 to 425.8 ps, skew 129.0 ps over its registers; top `clk` 666.3 to 997.1 ps, skew 330.8 ps over its registers (port registers up to 150.6 ps from their mean, open), `pclk` 101.7 to 125.9 ps | own level figures on each final database (tile after its ECO, top run 28); sign-off clocks check on run 28 |
 | Tile outline | about 2:1, 58% at start | 1.97:1 (179.28 x 90.99 um die), 63.6% at start, 72.4% after the ECO | tile sign-off run after the ECO |
 | Top outline | about 1.5:1, channels <= 10 um | 1.6:1 (776.84 x 485.46 um), 9.9 um channels | top floorplan |
 | Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations; top routed on M2-M7 with 0 violations, M8-M9 for the grid | route stage of each level |
 | Pins | samples and decisions north in bit order, the rest west | floorplan check passes at both levels | CI floorplan check |
-| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.26%; top not yet reported (its grid check passes on run 28, every supply pin on its net) | sign-off runs |
+| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.26%; top 3.05% on VDD and 2.81% on VSS, worst inside the north tile of the east column | tile sign-off run; top whole sign-off run on run 28 (runs/dfse_signoff.log) |
 | Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops; top: 3 chains of its own (3,440, 3,440 and 320 flops) and the 32 tile chains, gated by scan_en; shift simulation of the routed top passes (60,688 of 60,688 scan flops, every chain shifts) | own scan shift check on run 28 |
 | Planned size | about 240,000 placed cells | about 800,000 (tile 93,686 placed, eight tiles and the top) | tile sign-off run after the ECO |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 27 checks; top no whole run: on run 28 every check but drc, mutants, coverage and bench was started (--only); lock, size, design, structure, equiv, rtl, gatesim, placement, lvs, parasitics and corners pass, grid and crossings pass but for their pending rows (since removed), slack and electrical fail on their pending rows (setup -35.5 ps, hold -94.5 ps at FF, 725 slew misses), and clocks, power and IR had not reported at this commit; drc not run | runs/dfse_tile_signoff.log, build/signoff/dfse_run28, signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 27 checks; top whole run on run 28: SIGNOFF FAIL only on the stale pending row of drc (since removed; DRC passes on 765 of 3,822 windows), 25 checks pass, ir, slack, clocks and electrical open on their rows | runs/dfse_tile_signoff.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
 
 ## Status
 
@@ -82,6 +87,17 @@ Closed:
   utilization, clock insertion and skew) and flat timing of the top through its
   tiles with every engine's loop slack. Each was seen to fail on a bad input
   (runs/own_checks.rst).
+- The top's whole sign-off run on run 28 with --record (runs/dfse_signoff.log,
+  figures in runs/signoff.csv): lock, size, design, structure, equiv, rtl,
+  coverage, bench, gatesim, mutants, crossings, placement, lvs, drc (765 of the
+  die's 3,822 windows), grid, routing, macros, power, parasitics, corners,
+  constrained, exceptions, sdc, levels, goals and faults pass; ir, slack,
+  clocks and electrical are open on their pending rows. It peaked at 36 GB (its
+  LVS); a first attempt was killed by the kernel when the command's own process
+  reached 43.5 GB beside a 2.4 GB clock tree stage, so it runs alone.
+- Flat timing of the routed top of run 28 at SS and FF: all 64 engine loops
+  listed and positive (+17.3 to +109.5 ps); the run fails on the top's own
+  setup and hold (signoff/pending, flat_timing).
 - `make signoff`, which rebuilds both levels to GDS and runs the sign-off
   command and the own checks.
 
@@ -100,9 +116,23 @@ Open (signoff/pending lists the sign-off items with their figures):
   24 ps of their mean at SS, setup -26.1 ps against -38.4 ps), and its global
   route reads -83.9 ps against -152.7 ps (run 30), but no top has been routed on
   them.
-- The top's DRC has not been judged. Its deck runs on 765 windows, about five
-  hours on this machine with nothing else running, and a sign-off run of the
-  top holds up to 34 GB.
+- The top's static drop is 3.05% on VDD and 2.81% on VSS against 2%, worst
+  inside the north tile of the east column, fed from the 36 M9 pin shapes of
+  each supply (run 28).
+- The top's port registers' clocks spread up to 150.6 ps from their mean at
+  SS against 50 ps (beat_valid_reg, which lies in the band along the tiles and
+  stays on the band's tap), and 14 clock pins see up to 147 ps of slew at TT
+  against 60 ps (run 28).
+- Flat through the tiles, the routed top misses setup at SS by 50.5 ps on the
+  sample_valid input into the beat_data registers (the sign-off run, with the
+  tiles' Liberty views, reads -35.5 ps elsewhere), and hold at FF by 94.5 ps.
+- A trial (run 31) hung each SRAM clock pin on the tree of its write registers
+  and moved the north port registers under their pins. It met timing at
+  placement and reached +0.6 ps at the clock tree stage, but read -167.9 ps
+  setup and -81.2 ps hold at global route, against -152.7 and -58.2 ps in run 27:
+  the SRAM buffers stood 50 to 180 um from their feeds, and the drain's control
+  reached decision registers along the whole north edge. The flow keeps run
+  28's SRAM trees and placement (runs/dfse_route.rst, fourth pass).
 - The tile's signed-off database came from the two ECO rounds run one at a
   time. The ECO stage as committed (both rounds in one call, a round without
   changed nets left unrouted) has not yet run through on the tile.
