@@ -453,15 +453,22 @@ The clock enters at the west edge at the height of the channel between the tile
 rows. A trunk runs east in that channel as a balanced binary tree: one run from
 the pin to the middle of the four taps, a split to the middle of each pair of
 columns, and a split to the taps, one in the channel west of each tile column.
-Each tap feeds three nets: the clock pins of the column's two tiles, which are
-reached at the middle of their west edges; a tree to the top's flops of the
-column, which the clock tree builder grows up the column channel to the band,
-the SRAM band and the north strip; and a tree to the column's ten SRAM clock
-pins. The flop and SRAM trees of all columns are balanced to the slowest one's
-mean latency by delay buffers at their roots, so the SRAMs are clocked with
-the flops that write and read them. The tiles hang on the trunk one buffer
-ahead of the trees, so that each tile's insertion delay (about 290 to 430 ps at
-SS) stands against the depth of the top's trees. ``pclk`` has a tree of its own
+Each tap position feeds the clock pins of the column's two tiles, which are
+reached at the middle of their west edges, and the trees of the column's top
+flops. Those flops lie in three groups, each on a tree of its own that the
+clock tree builder grows from its own tap buffer: the band along the north row
+of tiles, the column channel beside the banks, and the bank band up to the north
+strip. The registers on port paths, found from the ports through logic, hang on
+a fourth tree per column, fed by repeaters up the column channel, so that they
+are clocked within the port budgets' 5% of the period of their mean; one in the
+band along the tiles stays on the band's tree. The column's ten SRAM clock pins
+get a tree of fixed shape: repeaters up the column channel, a driver under the
+SRAM band and a buffer beside each pin. The trees of all columns are balanced
+to the slowest one's mean latency by delay buffers at their roots, so that on
+the clock tree stage's estimate the SRAMs are clocked with the flops that write
+and read them. The tiles hang on the trunk one buffer ahead of the trees, so
+that each tile's insertion delay (about 290 to 430 ps at SS) stands against the
+depth of the top's trees. ``pclk`` has a tree of its own
 in the west strip.
 
 Budgets
