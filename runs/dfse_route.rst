@@ -330,3 +330,38 @@ Run 31 was not routed, and the flow keeps run 28's SRAM trees and placement.
 The hold miss at the banks needs an SRAM clock that is judged on routed
 parasitics; the decision outputs need their registers near the pins and the
 drain's control fanned out to them.
+
+Fifth pass: three taps per column, routed (run 32)
+--------------------------------------------------
+
+Run 30's global route (three taps per column and the band's port register on
+the band's tap, d612a20; -83.9 ps setup and -56.6 ps hold at global route) was
+routed with the scripts of 75595db, whose flow it is: detailed routing took 47
+minutes on eight threads with a peak of 17.2 GB and ended with no violation
+(1,902,809 um of wire, 582,757 vias). On extracted parasitics, at the final
+stage::
+
+    worst slack max -54.89
+    worst slack min -63.28
+    tns max -124.57
+
+against -35.5 ps, -94.5 ps and -362 ps in run 28. The worst setup path is the
+sample bank read into the tile (``g_tile[6]...g_bank[1].u_bank.u_ram`` into
+``g_tile[6].u_tile``, -54.9 ps, and ``g_tile[4].u_sample_read.read_bank[0]_reg``
+at -44.7 ps); the twenty worst hold paths are the sample inputs into their
+``beat_data`` registers (-63.3 ps), where run 28's were the banks' write data. 668 pins
+exceed the slew limit (run 28: 725).
+
+The sign-off command's slack and electrical checks on run 32 (--only slack,clocks,electrical, the
+configuration of 75595db) read:
+
+- setup -54.9 ps at SS, the sample bank read into ``g_tile[6].u_tile``, 6 of
+  20,842 endpoints, TNS -0.12 ns; the outputs meet their budgets (run 28:
+  -35.5 ps, 22 endpoints, and the ``decision_data[6]`` output at -32.3 ps);
+- hold -33.5 ps at SS, -49.4 ps at TT and -58.4 ps at FF, all at the banks'
+  write data (``g_tile[4]...g_bank[2]``), 1,094 endpoints at FF (run 28: -94.5
+  ps, 1,248 endpoints);
+- 656 slew misses at SS, 301 at TT and 239 at FF (run 28: 725, 355 and 282).
+
+Run 32 is the better routed top on every figure but the worst setup path. It
+has no whole sign-off run, so run 28 keeps the top's sign-off record.

@@ -56,6 +56,8 @@ Run    Level      Change                           Stage      WNS, ps   TNS, ps 
                   registers under their pins
                   (trial)
 31     dfse       global route, setup repair       groute     -167.9    -4,101   -81.2 0           --    --
+32     dfse       run 30 routed: detailed route,   route      -54.9     -125     -63.3 0           0     189,056 (50%)
+                  fill, extracted
 =====  =========  ===============================  =========  ========  =======  ====  ==========  ====  ====================
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -72,7 +74,8 @@ Runs 24 and 25 replace it (``dfse_tile_eco.rst``), at 4762eaf.
 63 violations and was stopped (``dfse_route.rst``, third pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
-(``dfse_route.rst``, fourth pass).
+(``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the
+scripts of 75595db (``dfse_route.rst``, fifth pass).
 Runs 11 to 14 are at ece052b to cfcc7d8 (``dfse_tile_stitch.rst``,
 ``dfse_tile_cts.rst``, ``dfse_tile_route.rst``), runs 15 to 17 at 6cc822c,
 ea71ff9 and 56f84d8 (``dfse_cts.rst``), runs 18 and 19 at 5a46968 (``dfse_route.rst``), runs 20 to 23

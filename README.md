@@ -113,16 +113,20 @@ Open (signoff/pending lists the sign-off items with their figures):
   29). The top's final stage reads the routed database.
 - The top's column trees spread inside each column. Three taps per column
   (d612a20) narrow the spread at the clock tree stage (port registers within
-  24 ps of their mean at SS, setup -26.1 ps against -38.4 ps), and its global
-  route reads -83.9 ps against -152.7 ps (run 30), but no top has been routed on
-  them.
+  24 ps of their mean at SS, setup -26.1 ps against -38.4 ps) and at global
+  route (-83.9 ps against -152.7 ps, run 30). Routed (run 32, the flow at
+  75595db), that top reads in the sign-off command's slack and electrical
+  checks -54.9 ps setup (TNS -0.12 ns, the sample bank read into the tile; the
+  outputs meet their budgets), -58.4 ps hold at FF (the banks' write data) and
+  656 slew misses, against -35.5 ps, -94.5 ps and 725 for run 28. It has no
+  whole sign-off run (runs/dfse_route.rst, fifth pass).
 - The top's static drop is 3.05% on VDD and 2.81% on VSS against 2%, worst
   inside the north tile of the east column, fed from the 36 M9 pin shapes of
   each supply (run 28).
 - The top's port registers' clocks spread up to 150.6 ps from their mean at
-  SS against 50 ps (beat_valid_reg, which lies in the band along the tiles and
-  stays on the band's tap), and 14 clock pins see up to 147 ps of slew at TT
-  against 60 ps (run 28).
+  SS against 50 ps (beat_valid_reg, which lies in the band along the tiles,
+  about 210 um from its port tree's driver; d612a20 puts it on the band's tap),
+  and 14 clock pins see up to 147 ps of slew at TT against 60 ps (run 28).
 - Flat through the tiles, the routed top misses setup at SS by 50.5 ps on the
   sample_valid input into the beat_data registers (the sign-off run, with the
   tiles' Liberty views, reads -35.5 ps elsewhere), and hold at FF by 94.5 ps.
