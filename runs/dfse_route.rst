@@ -362,6 +362,10 @@ configuration of 75595db) read:
   write data (``g_tile[4]...g_bank[2]``), 1,094 endpoints at FF (run 28: -94.5
   ps, 1,248 endpoints);
 - 656 slew misses at SS, 301 at TT and 239 at FF (run 28: 725, 355 and 282).
+- clocks: the port registers within 61.1 ps of their mean at SS, 67 of 581
+  over the 50 ps limit (run 28: 150.6 ps, 167), and 39 clock pins over the
+  60 ps slew limit at TT, up to 161.6 ps at ``u_reset_sync_core.capture_reg``
+  (run 28: 147 ps, 14 pins).
 
 Run 32 is the better routed top on every figure but the worst setup path. It
 has no whole sign-off run, so run 28 keeps the top's sign-off record.

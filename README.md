@@ -117,9 +117,10 @@ Open (signoff/pending lists the sign-off items with their figures):
   route (-83.9 ps against -152.7 ps, run 30). Routed (run 32, the flow at
   75595db), that top reads in the sign-off command's slack and electrical
   checks -54.9 ps setup (TNS -0.12 ns, the sample bank read into the tile; the
-  outputs meet their budgets), -58.4 ps hold at FF (the banks' write data) and
-  656 slew misses, against -35.5 ps, -94.5 ps and 725 for run 28. It has no
-  whole sign-off run (runs/dfse_route.rst, fifth pass).
+  outputs meet their budgets), -58.4 ps hold at FF (the banks' write data),
+  656 slew misses and port registers within 61.1 ps of their mean, against
+  -35.5 ps, -94.5 ps, 725 and 150.6 ps for run 28. It has no whole sign-off
+  run (runs/dfse_route.rst, fifth pass).
 - The top's static drop is 3.05% on VDD and 2.81% on VSS against 2%, worst
   inside the north tile of the east column, fed from the 36 M9 pin shapes of
   each supply (run 28).
