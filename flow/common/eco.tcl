@@ -97,6 +97,63 @@ proc logic_masters {} {
     return $masters
 }
 
+# Clock pins over 50 ps of slew at SS. The specification limits a register's clock pin to 60 ps
+# at TT, and this session times SS and FF only; SS slews lie above TT ones (78.8 against 74.9 ps
+# on the tile's worst pin of run 33), so 50 ps keeps a margin. The clock tree stage can leave a
+# register on a trunk net that drives the leaf buffers (run 33: one flop 36 um from a BUFx12
+# that drives twelve BUFx8), where it sees the slew of the whole trunk. Such a pin moves to the
+# nearest leaf buffer of the same trunk, one buffer later, as its neighbours are. A pin over
+# the mark on a leaf net is reported and left. Returns the nets whose pins changed.
+set clock_pin_slew 50
+proc repair_clock_pins {} {
+    global clock_pin_slew
+    set changed {}
+    set over 0
+    set moved 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_pin_slew} {
+            continue
+        }
+        incr over
+        set name [get_full_name $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] ok x y
+        set best {}
+        set best_distance {}
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {[$load isOutputSignal] || ![regexp {^BUF} [[$cell getMaster] getName]]} {
+                continue
+            }
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lassign [$output getAvgXY] ok bx by
+                    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                    if {$best eq {} || $distance < $best_distance} {
+                        set best [$output getNet]
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        if {$best eq {}} {
+            puts [format "eco: clock pin %s at %.1f ps on the leaf net %s, left" $name $slew [$net getName]]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        dict set changed [$net getName] $net
+        dict set changed [$best getName] $best
+        incr moved
+        puts [format "eco: clock pin %s at %.1f ps moved from %s to %s, %.1f um from its driver" \
+            $name $slew [$net getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+    puts "eco: $over clock pins over $clock_pin_slew ps, $moved moved"
+    return $changed
+}
+
 # swaps
 # The setup repair is made with threshold swaps only, and this session is thrown away. The
 # global router is opened because a swap calls it back (SIGSEGV in addDirtyNet without it),
@@ -173,6 +230,8 @@ if {$step eq "repair"} {
     remove_fillers
     set_routing_layers -signal $signal_layers -clock $clock_layers
     global_route -start_incremental
+    # after the incremental router is opened, so that it routes the moved pins' nets again
+    set clock_changed [repair_clock_pins]
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 5
     set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -218,6 +277,7 @@ if {$step eq "repair"} {
             }
         }
     }
+    set changed [dict merge $changed $clock_changed]
     global_route -end_incremental
     set destroyed 0
     dict for {name net} $changed {
