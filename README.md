@@ -160,7 +160,7 @@ when its inputs' content changes.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (with floorplan and clock trees), interface, design review |
+| doc/ | specification (with floorplan and clock trees), interface, integration, design review |
 | rtl/ | SystemVerilog of both levels, one module per file |
 | sim/ | simulation models of the SRAMs (overwriting) and of the clock gate cell |
 | model/ | Python reference model and the vector generator |
