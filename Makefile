@@ -15,6 +15,10 @@ TOP_SHIFT_SDC := constraints/dfse_shift.sdc
 TILE_VIEWS := $(TILE)/views/dfse_tile.lef $(TILE)/views/dfse_tile_ss.lib $(TILE)/views/dfse_tile_ff.lib \
 	$(TILE)/views/dfse_tile_tt.lib $(TILE)/views/dfse_tile.v $(TILE)/views/dfse_tile_ss.spef \
 	$(TILE)/views/dfse_tile_ff.spef $(TILE)/views/dfse_tile_tt.spef
+TILE_SDC_VIEWS := $(TILE)/views/dfse_tile_func.sdc $(TILE)/views/dfse_tile_shift.sdc
+TOP_VIEWS := $(TOP)/views/dfse.lef $(TOP)/views/dfse_ss.lib $(TOP)/views/dfse_ff.lib $(TOP)/views/dfse_tt.lib \
+	$(TOP)/views/dfse.v $(TOP)/views/dfse_ss.spef $(TOP)/views/dfse_ff.spef $(TOP)/views/dfse_tt.spef \
+	$(TOP)/views/dfse_func.sdc $(TOP)/views/dfse_shift.sdc
 
 # Every stage keeps a hash of its inputs' content beside its product and runs again only
 # when that hash changes, since a fresh checkout gives every file a new date. The floorplan
@@ -41,14 +45,18 @@ settings = sed -n '/^\# $(1)$$/,/^$$/p' flow/$(2)/config.tcl
 early_settings = sed '/^\# scan$$/,$$d' flow/$(1)/config.tcl
 layout_settings = sed '/^\# pictures$$/,$$d' flow/$(1)/config.tcl
 
-.PHONY: all place tile-synth tile-floorplan tile-pdn tile-gpl tile-stitch tile-place tile-cts tile-groute \
+.PHONY: all place views tile-synth tile-floorplan tile-pdn tile-gpl tile-stitch tile-place tile-cts tile-groute \
 	tile-route tile-eco tile-final tile-gds tile-views tile-images top-synth top-floorplan top-pdn top-gpl top-stitch \
-	top-place top-cts top-groute top-route top-eco top-final top-gds top-images images clean-tile clean-top FORCE
+	top-place top-cts top-groute top-route top-eco top-final top-gds top-views top-images images clean-tile clean-top FORCE
 .NOTPARALLEL:
 
 all: place
 place: tile-place top-place
 images: tile-images top-images
+
+# hand-off views of both levels: GDS, abstract, netlist, parasitics and Liberty at each corner,
+# and the constraints of each mode
+views: tile-gds tile-views $(TILE_SDC_VIEWS) top-gds top-views
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -77,6 +85,7 @@ top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
+top-views: $(TOP_VIEWS)
 top-images: runs/dfse_place.png
 
 # Both levels' final stages take the ECO's database (SOURCE=eco).
@@ -137,6 +146,13 @@ $(TILE)/views/dfse_tile_ff.spef: $(TILE)/views/dfse_tile_ff.lib
 $(TILE)/views/dfse_tile_tt.spef: $(TILE)/views/dfse_tile_tt.lib
 	@test -f $@
 
+# constraints of each mode as the routed tile resolves them, from the SS and FF parasitics
+$(TILE)/views/dfse_tile_func.sdc: $(TILE)/views/dfse_tile_ss.lib $(TILE)/views/dfse_tile_ff.lib FORCE
+	$(call stage,dfse_tile,$@,$(TILE)/views/dfse_tile_ss.lib.hash $(TILE)/views/dfse_tile_ff.lib.hash $(BACKEND) $(TILE_SDC) flow/common/sdc_view.tcl,env SDC=$(TILE_SDC) MODE=func $(OPENROAD) flow/common/sdc_view.tcl)
+
+$(TILE)/views/dfse_tile_shift.sdc: $(TILE)/views/dfse_tile_ss.lib $(TILE)/views/dfse_tile_ff.lib FORCE
+	$(call stage,dfse_tile,$@,$(TILE)/views/dfse_tile_ss.lib.hash $(TILE)/views/dfse_tile_ff.lib.hash $(BACKEND) $(TILE_SHIFT_SDC) flow/common/sdc_view.tcl,env SDC=$(TILE_SHIFT_SDC) MODE=shift $(OPENROAD) flow/common/sdc_view.tcl)
+
 # top
 $(TOP)/synth.v: FORCE
 	$(call stage,dfse,$@,$(RTL) flow/common/synth.tcl flow/common/abc.script flow/common/platform.tcl,$(YOSYS) -c flow/common/synth.tcl,$(call settings,synthesis,dfse))
@@ -173,6 +189,32 @@ $(TOP)/final.odb: $(TOP)/eco.odb FORCE
 
 $(TOP)/final.gds: $(TOP)/final.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) flow/common/gds.tcl flow/common/gds.py,$(OPENROAD) flow/common/gds.tcl,,$(TOP)/gds.log)
+
+# The top's views are written as the tile's, and the views group of its settings adds the
+# macros' TT Liberty, which no stage of the layout reads.
+$(TOP)/views/dfse_ss.lib: $(TOP)/final.odb FORCE
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/views.tcl,env SDC=$(TOP_SDC) CORNER=SS $(OPENROAD) flow/common/views.tcl,$(call settings,views,dfse))
+
+$(TOP)/views/dfse_ff.lib: $(TOP)/final.odb FORCE
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/views.tcl,env SDC=$(TOP_SDC) CORNER=FF $(OPENROAD) flow/common/views.tcl,$(call settings,views,dfse))
+
+$(TOP)/views/dfse_tt.lib: $(TOP)/final.odb FORCE
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/views.tcl,env SDC=$(TOP_SDC) CORNER=TT $(OPENROAD) flow/common/views.tcl,$(call settings,views,dfse))
+
+$(TOP)/views/dfse.lef $(TOP)/views/dfse.v $(TOP)/views/dfse_ss.spef: $(TOP)/views/dfse_ss.lib
+	@test -f $@
+
+$(TOP)/views/dfse_ff.spef: $(TOP)/views/dfse_ff.lib
+	@test -f $@
+
+$(TOP)/views/dfse_tt.spef: $(TOP)/views/dfse_tt.lib
+	@test -f $@
+
+$(TOP)/views/dfse_func.sdc: $(TOP)/views/dfse_ss.lib $(TOP)/views/dfse_ff.lib FORCE
+	$(call stage,dfse,$@,$(TOP)/views/dfse_ss.lib.hash $(TOP)/views/dfse_ff.lib.hash $(BACKEND) $(TOP_SDC) flow/common/sdc_view.tcl,env SDC=$(TOP_SDC) MODE=func $(OPENROAD) flow/common/sdc_view.tcl)
+
+$(TOP)/views/dfse_shift.sdc: $(TOP)/views/dfse_ss.lib $(TOP)/views/dfse_ff.lib FORCE
+	$(call stage,dfse,$@,$(TOP)/views/dfse_ss.lib.hash $(TOP)/views/dfse_ff.lib.hash $(BACKEND) $(TOP_SHIFT_SDC) flow/common/sdc_view.tcl,env SDC=$(TOP_SHIFT_SDC) MODE=shift $(OPENROAD) flow/common/sdc_view.tcl)
 
 # pictures for runs/
 runs/%_place.png: build/%/place.odb flow/common/image.tcl flow/%/config.tcl

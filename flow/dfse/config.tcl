@@ -97,3 +97,10 @@ set gds_allow_empty {fakeram_256x(128|64)}
 # pictures
 set image_groups {u_feeder.* g_tile*u_sample_read.* g_pair*u_decision_write.* u_drain.* g_column*u_coef_stage.* u_regs.* u_commit.* u_status.*}
 set image_width 700
+
+# views
+# The SRAMs have a typical Liberty only, which serves every corner.
+dict set macro_libs TT [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib build/dfse_tile/views/dfse_tile_tt.lib]
+# M9 holds nothing but the supply straps, which are the abstract's supply pins, so it is left
+# without an obstruction.
+set abstract_layers {M1 M2 M3 M4 M5 M6 M7 M8}
