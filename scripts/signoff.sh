@@ -26,6 +26,12 @@ step() {
 step tile_layout make THREADS="$threads" tile-gds tile-views
 step top_layout make THREADS="$threads" top-gds
 
+# hand-off views of both levels, the top's abstract and its models against its routed timing
+step views make THREADS="$threads" views
+step top_lef python3 scripts/check_lef.py build/dfse/views/dfse.lef --netlist build/dfse/views/dfse.v
+step top_models_ss env CORNER=SS sta -exit scripts/check_models.tcl
+step top_models_ff env CORNER=FF sta -exit scripts/check_models.tcl
+
 # sign-off command, each level in its own folder
 step tile_signoff signoff run signoff/dfse_tile.toml -j "$threads" --out build/signoff/dfse_tile
 step top_signoff signoff run signoff/dfse.toml -j "$threads" --out build/signoff/dfse
