@@ -2,10 +2,11 @@ Own checks
 ==========
 
 The sign-off command does not trace scan chains, simulate four-state reset
-behaviour, time the top flat through its tiles or count SLVT cells. Four scripts
-in scripts/ cover these. Each prints one line per item, ends with a line that
-starts with ``PASS`` or ``FAIL`` and exits non-zero on a failure. A missing
-input, a tool that is not installed, a crash or a time-out is a failure.
+behaviour, time the top flat through its tiles, count SLVT cells or hold the
+top's hand-off views to its layout. Six scripts in scripts/ cover these. Each
+prints one line per item, ends with a line that starts with ``PASS`` or
+``FAIL`` and exits non-zero on a failure. A missing input, a tool that is not
+installed, a crash or a time-out is a failure.
 
 ====================  =========================================  ==============================
 Script                Checks                                     Input
@@ -23,6 +24,13 @@ Script                Checks                                     Input
 ``flat_timing.tcl``   WNS and TNS of the top timed flat (setup   both final netlists and
                       at SS, hold at FF), and the loop slack of  SPEFs, one corner a session
                       each of the 64 engines
+``check_models.tcl``  the top's Liberty model of one corner      the top's views of one corner
+                      against the routed top's own timing at     and the tile's model, one
+                      its ports: setup, hold and                 corner a session
+                      clock-to-output of every port
+``check_lef.py``      the top's abstract: pin edges, bit order   the top's LEF and netlist
+                      and layers, supply pins on M9, no          views
+                      obstruction over a pin
 ====================  =========================================  ==============================
 
 Use
@@ -38,14 +46,20 @@ Use
         openroad -exit scripts/level_report.tcl
     CORNER=SS sta -exit scripts/flat_timing.tcl
     CORNER=FF sta -exit scripts/flat_timing.tcl
+    CORNER=SS sta -exit scripts/check_models.tcl
+    CORNER=FF sta -exit scripts/check_models.tcl
+    scripts/check_lef.py build/dfse/views/dfse.lef --netlist build/dfse/views/dfse.v
 
-The simulations run on one thread and the two Tcl scripts on two (``THREADS``).
+The simulations run on one thread and the Tcl scripts on two (``THREADS``).
 The simulations write their benches, cell models and logs under
 build/scripts/, and the flat timing its reports under build/scripts/flat_timing.
 The flat timing reads ``TOP_NETLIST``, ``TILE_NETLIST``, ``TOP_SPEF``,
 ``TILE_SPEF`` and ``SDC`` from the environment, by default the flow's final
 netlists and SPEFs and the top's functional constraints. The level figures read
-``SDC`` (by default the level's functional constraints) and ``SPEF``.
+``SDC`` (by default the level's functional constraints) and ``SPEF``. The
+model check reads ``MODEL``, ``NETLIST``, ``SPEF`` and ``TILE_MODEL``, by
+default the views of its corner under build/dfse/views and
+build/dfse_tile/views, and ``SDC``.
 
 Scan shift
 ----------
@@ -147,6 +161,45 @@ registers. Timed flat, that mean includes the tiles' registers, so the slack of
 port paths can differ from the top's own sign-off, which sees the tiles through
 their Liberty views. Paths inside the tiles, the engine loops among them, do
 not depend on it.
+
+Hand-off models
+---------------
+
+The model of one corner is instantiated alone under a wrapper with the top's
+ports and a 5 fF load on every output, and the largest setup, hold and
+clock-to-output arc of each port is read from the timing graph. The routed top
+is then timed as its sign-off times it, through the tiles' own models, from
+the netlist and SPEF views of that corner and the functional constraints, with
+the clock ports' driving cells left off as in the views. Each port budget is
+replaced by a zero delay at the clock that the port meets, and the figures
+follow write_timing_model's definitions: setup is the data delay less the
+clock insertion at the capturing register plus its setup time, hold is the
+reverse, and clock-to-output is the arrival at the port.
+
+The model carries no derate, because write_timing_model sets it aside, while
+the routed figures carry 5%. Each routed figure has the derate's share taken
+off (5/105 of each late delay and 5/95 of each early one) and must then equal
+the model within 1 ps. A clock-to-output may in addition exceed the model by
+the delay of the wire from its last driver to the port, because the model's
+table grows with the load through the driver's resistance only. A port with a
+figure on one side must have one on the other, at the same clock, and sample
+setup and hold, decision clock-to-output and APB setup, hold and
+clock-to-output must exist. The script prints the worst figure of each group
+and check, lists up to 20 faulty ports, and fails on any fault.
+
+Abstract
+--------
+
+The flow writes the top's abstract with write_abstract_lef, whose obstructions
+cover every occupied layer over the whole block, the M9 supply pins and the
+edge pins included. It then replaces them with one cover of the die on each of
+M1 to M8, with a pocket of one pitch around every signal pin, and leaves M9,
+which holds only the supply pins, unobstructed. The check reads the LEF as
+text. Every port of the netlist view must have a pin and there may be no other
+signal pin. Samples and decisions must lie on the north edge and every other
+pin on the west edge, samples on M5, decisions on M7 and no pin above M7, and
+both buses must run west to east in bit order. VDD and VSS must be power and
+ground pins on M9 alone, and no obstruction may overlap a pin on its layer.
 
 Results
 -------
@@ -291,6 +344,61 @@ The top's own checks did not run on this build, because no top was routed on
 the new outline. The top's synthesized netlist with its clock gates has 7,200
 flops on its three chains (3,440, 3,440 and 320 at the stitch stage of run 36).
 
+Hand-off views on a trial top
+-----------------------------
+
+No top is routed on the current outline, so the views' scripts and both checks
+ran on a copy of the trial top of run 34 at its clock tree stage (placed, clock
+tree built, not routed), with the tile's views built by make from the tile of
+run 33. ``make top-views`` stops on that database at extraction
+(``RCX-0107 Nothing is extracted out of 69434 nets``), as it must on an
+unrouted top. For the trial, views.tcl ran unchanged under a scratch wrapper
+that writes the SPEF from the placement estimate in place of extraction, and
+the SDC views ran as the flow runs them. Each corner took about 95 s and 1 GB,
+each mode's constraints about 110 s, and each model check about 3.5 minutes on
+four threads (6.5 on two).
+
+==========================  ==============================================================
+Check                       Result (commit 5b40565)
+==========================  ==============================================================
+check_lef dfse              PASS: 735 signal pins for the netlist's 735 ports, samples on
+                            M5 and decisions on M7 on the north edge in bit order, the
+                            rest on M4 on the west edge, VDD and VSS with 38 straps each
+                            on M9, obstructions on M1 to M8 in 746 rectangles
+check_models SS             PASS, table below
+check_models FF             PASS: every group within 0.3 ps, sample setup -401.4 ps and
+                            hold 658.9 ps in the model, 37.9 and 40.9 ps of derate in the
+                            routed figures
+==========================  ==============================================================
+
+::
+
+    group     check            clock      ports  model_ps  routed_ps  no_derate  diff_ps  tol_ps  result
+    sample    setup            clk          449    -573.0     -519.3     -573.0      0.0     1.0  pass
+    sample    hold             clk          449     900.6      961.7      900.6      0.0     1.0  pass
+    decision  clock_to_output  clk          129    1557.0     1635.2     1557.3      0.3     1.6  pass
+    apb       setup            pclk          29     481.8      524.7      481.8      0.0     1.0  pass
+    apb       hold             pclk          29     135.6      149.8      135.6      0.0     1.0  pass
+    apb       clock_to_output  pclk          18     451.2      474.0      451.4      0.3     1.6  pass
+    scan      setup            pclk,clk       3     -54.6      -40.2      -54.6      0.0     1.0  pass
+    scan      hold             pclk,clk       3     852.7      923.0      852.7      0.0     1.0  pass
+    scan      clock_to_output  pclk,clk       3    1532.4     1609.2     1532.5      0.2     1.4  pass
+    reset     setup            clk,pclk       2    -112.0      -99.6     -112.0      0.0     1.0  pass
+
+The figures of an unrouted top with estimated wires say nothing about the
+design, only that model and layout agree. Two things they show hold for the
+routed top as well. The model carries no derate, so at the ports it is
+optimistic against the sign-off's timing by 5% of the clock insertion and the
+path together, here 53.6 ps of sample setup and 61.1 ps of sample hold at SS.
+The level above must add that margin or derate the model itself. The model's
+clock-to-output also leaves out the last wire's resistance times the load,
+which reached 9.3 ps on ``decision_data[120]`` (a 31.9 ps wire to the pin in
+the placement estimate). Output flops under their pins keep that term small.
+
+The model's clock pins carry the insertion as clock tree paths, for the rising
+edge ``clk`` 700.7 to 1,333.9 ps and ``pclk`` 187.9 to 258.1 ps at SS on the
+trial.
+
 Seen to fail
 ------------
 
@@ -327,6 +435,17 @@ flat_timing        the routed top's SPEF of run 19 without the     ``FAIL  1 loa
 level_report       the tile's synthesized netlist given twice as   ``FAIL  start_utilization  115.9% (20001 um2
                    ``NETLIST``, on the tile's ``pdn.odb`` at the   of 170892 synthesized cells ...)``
                    58% outline
+check_models       the trial top's SS model with every setup arc   sample, APB, scan and reset setup rows
+                   moved by +10 ps (966 values, a scratch copy)    ``FAIL`` at -10.0 ps, all 483 ports with a
+                                                                   setup figure listed, ``FAIL check_models
+                                                                   SS: 21 faults``
+check_models       the same model without the arcs of              ``FAIL  decision_valid clock_to_output
+                   ``decision_valid``                              missing in the model``
+check_models       a model path that does not exist                ``FAIL  model ... is missing``
+check_lef          the trial top's abstract as write_abstract_lef  ``FAIL  pins_clear: obstructions on [M1 ...
+                   writes it                                       M9, LVTN ...], 737 pins under one``
+check_lef          the fixed abstract with the pins of             ``FAIL  bit_order/sample_data: 448 bits
+                   ``sample_data[10]`` and ``[11]`` swapped        west to east, 1 out of order [11]``
 =================  ==============================================  =============================================
 
 The trace passes a gate when its other inputs hold the gate's enabling value in
@@ -350,3 +469,8 @@ routed tile was not run, because hold against a top without a clock tree has
 no meaning. The level figures were not run on the top, and the top's scan shift
 ran only on the trial chains above, because the top was not placed or stitched
 in this build.
+
+The top's views and both checks have not run on a routed top. The trial's
+SPEF is the placement estimate, not an extraction, and its M9 straps are those
+of the grid before 79cf049. The TT model is written but no check compares it.
+No router has read the top's abstract.

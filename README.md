@@ -123,8 +123,8 @@ Open (signoff/pending lists the sign-off items with their figures):
   where it enters.
 - Flat timing, the top's scan shift and four-state runs and its level figures
   need a routed top on the current outline.
-- The hand-off views of the top, the integration notes and the release are not
-  started.
+- `make views` writes the top's hand-off views, but not yet from a routed top.
+  The integration notes and the release are not started.
 
 ## Use
 
@@ -144,10 +144,14 @@ the threads of each of its two lanes.
 | `make signoff` | both levels to GDS and views, the sign-off command on each, and the own checks (hours, outside CI) |
 | `make tile-gds tile-views` | the tile to GDS through its ECO stage, and its views for the top |
 | `make top-gds` | the top to GDS, after the tile |
+| `make views` | both levels to GDS and their hand-off views: abstract (LEF), netlist, SPEF and Liberty at SS, FF and TT, and the constraints of each mode, in build/dfse_tile/views/ and build/dfse/views/ beside each level's final.gds |
 | `make tile-stitch` | the tile through scan stitching, as CI runs it |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases (`--check` compares) |
 | `tests/unit/run.sh` | the unit bench of the feeder and the commit through the wrap of the block number |
 | `signoff run signoff/dfse.toml --only design,bench --out build/signoff/dfse` | the bench at the top, and the tile where it stands |
+
+The SRAMs have a typical-only model, which the top's views use at every corner,
+so every figure that rests on it (any path through a bank) is an estimate.
 
 The tools needed are the installed `signoff` command (the project's sign-off,
 of which only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and
