@@ -3,9 +3,11 @@ Design review
 
 The architecture plan was reviewed before design work by reviewers who had no
 part in it and who were given only the requirements and the plan. Findings C1
-to C8 come from a later review of the top's clock gates and clock script, and
-P1 to P6 from a review of the top's grid, each made the same way on the
-requirements and the change alone. Each finding
+to C8 come from a later review of the top's clock gates and clock script,
+P1 to P6 from a review of the top's grid, and G1 to G8 from a review of the
+gate taps in the top's clock script, each made the same way on the
+requirements and the change alone. The gate taps were reviewed after their
+two trial runs (38 and 39), not before them. Each finding
 below was shown with a concrete failing case. The table gives the fix now in the
 specification and the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
@@ -308,6 +310,68 @@ specification and the test or run that covers it. Bench runs are named by their
      - low
      - None yet.
      - Open.
+   * - G1
+     - Review of the gate taps. A gate's clock pin now arrives ahead of its
+       flops' mean by the gate and its subtree, while the registers that drive
+       its enable sit at the mean, so an enable path loses that insertion.
+     - high
+     - None yet in the structure. Run 39 measured it.
+     - Setup to the gates' ENA pins at the clock tree stage of run 39: the
+       worst is ``sample_valid`` into the north word gates at -49.8 ps (an
+       input port, C3); no register-driven enable is among the 20 worst
+       paths. Open on global routes.
+   * - G2
+     - Same review. The latest gate sets the padding of every tree, so one
+       deep gate raises the insertion of the whole top.
+     - high
+     - None yet. The clock script prints the eight latest gates with their
+       flop counts.
+     - Run 39: the latest gate (73 flops of a decision write queue entry)
+       reached 1,084.5 ps and every tree was padded to about 1,068 ps,
+       against about 1,046 ps in run 36 (open).
+   * - G3
+     - Same review. Gated port registers leave the port trees for the gate
+       taps, and the script's comments still said otherwise.
+     - medium
+     - Comments brought to the script. The port register spread is judged by
+       the sign-off clocks check.
+     - Run 39: the 578 port register clock pins span 1,052.2 to 1,074.8 ps at
+       the clock tree stage; the sign-off clocks check on a routed top (open).
+   * - G4
+     - Same review. A gate and the ungated flops beside it now share the clock
+       path only down to the pair buffer, so the reconvergence credit on paths
+       between them is smaller.
+     - medium
+     - None yet.
+     - Setup and hold between gated and ungated flops on a routed top (open).
+   * - G5
+     - Same review. Trims are sized at SS, and chains of buffers speed up at FF
+       more than the wire-heavy trees around them.
+     - medium
+     - None yet.
+     - Hold at FF: run 38, whose copies' gates wrote four banks, stopped its
+       hold repair at the buffer limit with -113.3 ps at the banks' write data;
+       run 39, whose gates write one group each, repaired hold to +6.5 ps at
+       the clock tree stage (open on global routes).
+   * - G6
+     - Same review. Each gate tap's tree spans its whole column.
+     - medium
+     - None yet.
+     - Clock pin slew on a routed top (open).
+   * - G7
+     - Same review. The gate count check compared a number with itself, the
+       fixed gate count was not compared, and an empty gate list stopped the
+       script on a Tcl error.
+     - low
+     - The script stops when a clone hangs on a gate tap, when the fixed
+       gates differ from those moved, and when no gate clocks a flop.
+     - The clock tree stage of every run.
+   * - G8
+     - Same review. The gate taps skipped the check for sinks without a clock
+       arrival.
+     - low
+     - The gated flops pass the same check, and the error names the sink.
+     - The clock tree stage of every run.
    * - L1
      - If the input's idle cycles bunch (up to 850 valid beats in a row),
        blocks k and k+64 arrive 512 cycles apart at E = 8 and the latency

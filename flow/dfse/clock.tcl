@@ -92,6 +92,7 @@ set channel_nets {}
 set tile_nets {}
 set sram_nets {}
 set port_nets {}
+set gate_nets {}
 foreach half {0 1} {
     set pair_x [expr {([lindex $channels [expr {2 * $half}]] + [lindex $channels [expr {2 * $half + 1}]]) / 2}]
     set pair_net [clock_net clock_trunk_pair_$half]
@@ -117,6 +118,9 @@ foreach half {0 1} {
         set channel_net [clock_net clock_channel_$column]
         clock_buffer clock_channel_$column $x [expr {$trunk_y - 3.24}] $pair_net $channel_net
         lappend channel_nets $channel_net
+        set gate_net [clock_net clock_gate_$column]
+        clock_buffer clock_gate_$column $x [expr {$trunk_y + 3.24}] $pair_net $gate_net
+        lappend gate_nets $gate_net
     }
 }
 
@@ -191,8 +195,8 @@ foreach bterm [$block getBTerms] {
 }
 set port_registers [dict merge [registers_reached $input_nets forward] [registers_reached $output_nets backward]]
 
-# A clock gate counts as a port register when a register on its gated net is one, so that the
-# whole branch hangs on the port tree.
+# A clock gate counts as a port register when a register on its gated net is one, so that it
+# stays out of the SRAM groups below.
 proc clock_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -319,6 +323,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The clock gates hang on a tap of their own in each column, and the padding below brings each
+# gate's flops to the mean of the other trees. On the taps' trees a gate's flops came a gate and
+# a subtree after the ungated flops beside them, up to 440 ps at SS, and the gates' clocks came
+# 326 ps before the registers that drive their enables (run 36).
 # Every other sink goes to a tap of its column, by location, and the port registers to their
 # column's port net. The column's SRAM clock pins get a net and tree of their own, since the
 # builder would give macros on a shared net a tree of their own anyway, clocked well ahead of
@@ -330,6 +338,7 @@ array set moved {0 0 1 0 2 0 3 0}
 array set moved_north {0 0 1 0 2 0 3 0}
 array set moved_channel {0 0 1 0 2 0 3 0}
 array set moved_ports {0 0 1 0 2 0 3 0}
+array set moved_gates {0 0 1 0 2 0 3 0}
 set sram_count 0
 set bank_pins [dict create]
 set tap_members [dict create]
@@ -351,6 +360,9 @@ foreach iterm $sinks {
         incr sram_count
     } elseif {[dict exists $bank_registers [$inst getName]]} {
         dict lappend bank_pins [dict get $bank_registers [$inst getName]] $iterm
+    } elseif {[clock_gate $inst]} {
+        $iterm connect [lindex $gate_nets $column]
+        incr moved_gates($column)
     } elseif {[dict exists $port_registers [$inst getName]] && $y >= $band_split * $scale} {
         lappend port_pins($column) $iterm
         incr moved_ports($column)
@@ -368,6 +380,7 @@ foreach iterm $sinks {
 }
 puts "clock: [llength $sinks] sinks, [llength $tile_pins] tile pins, $sram_count SRAM pins,\
     [expr {$moved_ports(0) + $moved_ports(1) + $moved_ports(2) + $moved_ports(3)}] port registers,\
+    [expr {$moved_gates(0) + $moved_gates(1) + $moved_gates(2) + $moved_gates(3)}] clock gates,\
     [expr {$moved_north(0) + $moved_north(1) + $moved_north(2) + $moved_north(3)}] flops east of the banks and\
     [expr {$moved_channel(0) + $moved_channel(1) + $moved_channel(2) + $moved_channel(3)}] in the channels beside them, north of y $band_split um"
 
@@ -375,7 +388,7 @@ puts "clock: [llength $sinks] sinks, [llength $tile_pins] tile pins, $sram_count
 # fed by repeaters up the column channel, between those of the SRAM tree.
 set port_tree_nets {}
 foreach column {0 1 2 3} {
-    # Port registers behind clock gates come with their gates, so a column may hold none.
+    # Gated port registers hang on the gate taps, so a column may hold none.
     if {$moved_ports($column) == 0} {
         puts "clock: column $column has no port register or gate"
         continue
@@ -497,11 +510,27 @@ foreach inst [$block getInsts] {
         incr fixed
     }
 }
+
+# Fixed gates are not cloned by the builder. A clone moved to a far cluster of the gate's flops
+# left the feeder's gate enable on a 633 ps slew (run 36).
+set gates_fixed 0
+foreach net $gate_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$iterm getInst] setPlacementStatus FIRM
+            incr gates_fixed
+        }
+    }
+}
+puts "clock: $gates_fixed clock gates on clk fixed in place"
+if {$gates_fixed != $moved_gates(0) + $moved_gates(1) + $moved_gates(2) + $moved_gates(3)} {
+    error "clock: $gates_fixed clock gates fixed, [expr {$moved_gates(0) + $moved_gates(1) + $moved_gates(2) + $moved_gates(3)}] moved to the gate taps"
+}
 puts "clock: $fixed buffers of the trunk, taps and SRAM trees legalized and fixed"
 
 # trees under the taps, and the pclk tree of the west strip
 set tree_nets [list [[$block findNet pclk] getName]]
-foreach net [concat $tap_nets $north_nets $channel_nets $port_tree_nets $bank_nets] {
+foreach net [concat $tap_nets $north_nets $channel_nets $port_tree_nets $bank_nets $gate_nets] {
     lappend tree_nets [$net getName]
 }
 
@@ -563,20 +592,52 @@ regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $clock_pin -> tile_greates
 set tile_insertion [expr {($tile_least + $tile_greatest) / 2}]
 puts [format "clock: tile insertion %.1f to %.1f ps, %.1f counted" $tile_least $tile_greatest $tile_insertion]
 
-set balanced_nets [concat $tap_nets $north_nets $channel_nets $sram_nets $port_nets $tile_nets]
+set balanced_nets [concat $tap_nets $north_nets $channel_nets $sram_nets $port_nets $tile_nets $gate_nets]
 # An SRAM tree counts sram_clock_lead ps later than it is, so that it is padded to arrive that
 # much ahead of the flops. That early clock adds to the hold margin of the bank writes and to the
 # setup margin of the bank reads into the tiles, and takes it from the write address paths.
 if {![info exists sram_clock_lead]} {
     set sram_clock_lead 0.0
 }
-set offsets [concat [lrepeat 12 0.0] [lrepeat 4 $sram_clock_lead] [lrepeat 4 0.0] [lrepeat 4 $tile_insertion]]
+set offsets [concat [lrepeat 12 0.0] [lrepeat 4 $sram_clock_lead] [lrepeat 4 0.0] [lrepeat 4 $tile_insertion] [lrepeat 4 0.0]]
+proc sink_mean {names} {
+    set total 0.0
+    foreach name $names {
+        set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "clock: $name has no clock arrival"
+        }
+        set total [expr {$total + $arrival}]
+    }
+    return [expr {$total / [llength $names]}]
+}
+
+# mean latency of each gate's flops, by the gate's clock pin
+proc gate_latencies {net} {
+    set latencies [dict create]
+    foreach name [tree_sinks $net] {
+        set gate [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]
+        set flops [tree_sinks [gated_net $gate] 1]
+        if {[llength $flops]} {
+            dict set latencies $name [sink_mean $flops]
+        }
+    }
+    return $latencies
+}
+
 proc tap_latencies {} {
-    global balanced_nets offsets
+    global balanced_nets offsets gate_nets
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set latencies {}
     foreach net $balanced_nets offset $offsets {
+        # A gate tap is padded until its latest gate meets the others, and the earlier gates are
+        # padded at their clock pins below.
+        if {[lsearch -exact $gate_nets $net] >= 0} {
+            set gates [dict values [gate_latencies $net]]
+            lappend latencies [expr {[llength $gates] ? [tcl::mathfunc::max {*}$gates] + $offset : {}}]
+            continue
+        }
         set total 0.0
         set count 0
         set unclocked {}
@@ -605,7 +666,12 @@ proc tap_latencies {} {
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set pad_delay 26.0
 set latencies [tap_latencies]
-puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets and tiles before padding [lmap value $latencies {expr {$value eq {} ? {--} : [format %.1f $value]}}] ps"
+set trunk {}
+foreach column {0 1 2 3} {
+    lappend trunk [format %.1f [get_property [sta::find_pin clock_tap_$column/A] arrival_max_rise]]
+}
+puts "clock: trunk latency at the taps of the four columns $trunk ps"
+puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets, tiles and gate taps before padding [lmap value $latencies {expr {$value eq {} ? {--} : [format %.1f $value]}}] ps"
 # A tap whose group has no sink is left out here and removed below.
 set slowest [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $latencies {}]]
 foreach net $balanced_nets latency $latencies {
@@ -636,17 +702,79 @@ foreach net $balanced_nets latency $latencies {
     puts "clock: [$tap getName] padded with $count buffers"
 }
 set latencies [tap_latencies]
-puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets and tiles after padding [lmap value $latencies {expr {$value eq {} ? {--} : [format %.1f $value]}}] ps"
+puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets, tiles and gate taps after padding [lmap value $latencies {expr {$value eq {} ? {--} : [format %.1f $value]}}] ps"
+
+# delay buffers ahead of one clock pin, at the pin's cell
+proc pad_pin {iterm count prefix} {
+    global block pad_master
+    set feed [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    $iterm disconnect
+    for {set pad 0} {$pad < $count} {incr pad} {
+        set pad_net [odb::dbNet_create $block ${prefix}_${pad}_net]
+        $pad_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $pad_master ${prefix}_$pad]
+        $buffer setOrigin $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $pad_net
+        set feed $pad_net
+    }
+    $iterm connect $feed
+}
+
+# the latest gates, which set the padding of every tree
+set gate_rows {}
+foreach net $gate_nets {
+    dict for {name latency} [gate_latencies $net] {
+        set gate [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]
+        lappend gate_rows [list $name $latency [llength [tree_sinks [gated_net $gate] 1]]]
+    }
+}
+foreach row [lrange [lsort -real -decreasing -index 1 $gate_rows] 0 7] {
+    puts [format "clock: gate %s, %d flops at %.1f ps" [lindex $row 0] [lindex $row 2] [lindex $row 1]]
+}
+
+# gates whose flops come before the other trees' mean
+set target [expr {[tcl::mathop::+ {*}[lsearch -all -inline -not -exact $latencies {}]] / [llength [lsearch -all -inline -not -exact $latencies {}]]}]
+set gates_padded 0
+set gate_index 0
+foreach net $gate_nets {
+    dict for {name latency} [gate_latencies $net] {
+        set count [expr {int(round(($target - $latency) / $pad_delay))}]
+        if {$count > 0} {
+            pad_pin [sta::sta_to_db_pin [sta::find_pin $name]] $count clock_gate_trim_$gate_index
+            incr gates_padded
+        }
+        incr gate_index
+    }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_values {}
+foreach net $gate_nets {
+    lappend gate_values {*}[dict values [gate_latencies $net]]
+}
+if {![llength $gate_values]} {
+    error "clock: no clock gate on clk clocks a flop"
+}
+puts [format "clock: %d of %d clock gates padded to %.1f ps, their flops' means now %.1f to %.1f ps" \
+    $gates_padded $gate_index $target [tcl::mathfunc::min {*}$gate_values] [tcl::mathfunc::max {*}$gate_values]]
 
 # Port registers clocked well before the mean of all port registers, such as those left
 # without a clock gate among gated ones, get delay buffers ahead of their clock pins.
+set clock_sinks [dict create]
+foreach name [tree_sinks $root_net 1] {
+    dict set clock_sinks $name 1
+}
 proc port_arrivals {} {
-    global port_nets
+    global port_registers clock_sinks
     estimate_parasitics -placement
     set arrivals [dict create]
-    foreach net $port_nets {
-        foreach name [tree_sinks $net 1] {
-            dict set arrivals $name [get_property [sta::find_pin $name] arrival_max_rise]
+    dict for {name inst} $port_registers {
+        set pin [$inst getName]/CLK
+        if {![clock_gate $inst] && [dict exists $clock_sinks $pin]} {
+            dict set arrivals $pin [get_property [sta::find_pin $pin] arrival_max_rise]
         }
     }
     return $arrivals
@@ -657,27 +785,10 @@ set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arriva
 set trimmed 0
 dict for {name arrival} $arrivals {
     set count [expr {int(round(($mean - $arrival - 10.0) / $pad_delay))}]
-    if {$count <= 0} {
-        continue
+    if {$count > 0} {
+        pad_pin [sta::sta_to_db_pin [sta::find_pin $name]] $count clock_port_trim_$trimmed
+        incr trimmed
     }
-    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set feed [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
-    $iterm disconnect
-    for {set pad 0} {$pad < $count} {incr pad} {
-        set pad_name clock_port_trim_${trimmed}_$pad
-        set pad_net [odb::dbNet_create $block ${pad_name}_net]
-        $pad_net setSigType CLOCK
-        set buffer [odb::dbInst_create $block $pad_master $pad_name]
-        $buffer setOrigin $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $pad_net
-        set feed $pad_net
-    }
-    $iterm connect $feed
-    incr trimmed
 }
 set arrivals [port_arrivals]
 set values [dict values $arrivals]
@@ -712,6 +823,20 @@ foreach net [concat $tap_nets $north_nets $channel_nets] count $expected {
             }
         }
         error "clock: [$net getName] clocks $found sinks, $count were moved to it"
+    }
+}
+# A fixed gate is never cloned by the builder, so a clone on a gate tap is an error.
+foreach net $gate_nets {
+    set clones [lsearch -all -inline -regexp [tree_sinks $net] {^clone_[0-9]+_}]
+    if {[llength $clones]} {
+        error "clock: [$net getName] clocks cloned gates [lrange $clones 0 4]"
+    }
+}
+foreach net $gate_nets column {0 1 2 3} {
+    set count [llength [counted_sinks $net]]
+    puts "clock: [$net getName] clocks $count of the $moved_gates($column) clock gates"
+    if {$count != $moved_gates($column)} {
+        error "clock: [$net getName] clocks $count sinks, $moved_gates($column) clock gates were moved to it"
     }
 }
 foreach net $port_nets column {0 1 2 3} {

@@ -28,19 +28,31 @@ proc clock_segments {column} {
     return $rows
 }
 
+# Taps without a sink are removed by the clock script, so a missing pin or net reads as --.
 proc arrival {pin} {
-    return [get_property [sta::find_pin $pin] arrival_max_rise]
+    set found [sta::find_pin $pin]
+    if {$found eq "NULL" || $found eq ""} {
+        return --
+    }
+    return [format %.1f [get_property $found arrival_max_rise]]
 }
 
 proc mean_arrival {net_name} {
     set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL"} {
+        return --
+    }
     set total 0.0
     set count 0
     foreach name [tree_sinks $net] {
-        set total [expr {$total + [arrival $name]}]
+        set value [arrival $name]
+        if {$value eq "--"} {
+            continue
+        }
+        set total [expr {$total + $value}]
         incr count
     }
-    return [expr {$count ? $total / $count : 0.0}]
+    return [expr {$count ? [format %.1f [expr {$total / $count}]] : "--"}]
 }
 
 proc tree_sinks {net} {
@@ -75,26 +87,26 @@ foreach source {placement global_routing} {
     puts $segment_report "# $source"
     foreach column {0 1 2 3} {
         set flops {}
-        foreach group {tap north channel port} {
-            lappend flops [format %.1f [mean_arrival clock_${group}_${column}_net]]
+        foreach group {tap north channel port gate} {
+            lappend flops [mean_arrival clock_${group}_${column}_net]
         }
-        puts $segment_report "column $column mean arrival of the tap, north, channel and port trees (ps): $flops"
-        puts $segment_report [format "column %d mean arrival at its SRAM clock pins and their write registers: %.1f ps" $column [mean_arrival clock_sram_${column}_net]]
+        puts $segment_report "column $column mean arrival of the tap, north, channel, port and gate trees (ps): $flops"
+        puts $segment_report "column $column mean arrival at its SRAM clock pins and their write registers: [mean_arrival clock_sram_${column}_net] ps"
     }
     foreach column {0 1 2 3} {
         set row "column $column trunk and tile branch (ps):"
         foreach pin [list clock_tap_$column/A clock_tile_$column/A clock_tile_$column/Y] {
-            append row [format " %s %.1f" $pin [arrival $pin]]
+            append row " $pin [arrival $pin]"
         }
         foreach iterm [[[ord::get_db_block] findNet clock_tile_${column}_net] getITerms] {
             if {[$iterm isInputSignal]} {
-                append row [format " %s/clk %.1f" [[$iterm getInst] getName] [arrival "[[$iterm getInst] getName]/clk"]]
+                append row " [[$iterm getInst] getName]/clk [arrival "[[$iterm getInst] getName]/clk"]"
             }
         }
         puts $segment_report $row
     }
     foreach pin [clock_segments 3] {
-        puts $segment_report [format "  %-60s %8.1f" $pin [arrival $pin]]
+        puts $segment_report [format "  %-60s %8s" $pin [arrival $pin]]
     }
 }
 close $segment_report
