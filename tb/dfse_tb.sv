@@ -8,7 +8,7 @@ module dfse_tb;
   localparam int MAX_BEATS = 32768;
   localparam int MAX_BLOCKS = MAX_BEATS / 8;
   localparam int CYCLE_BEATS = (STREAM_BEATS / 8) * 8;
-  localparam int RESET_GRACE = 4;
+  localparam int RESET_GRACE = 3;
   localparam int LATENCY_LIMIT = 640;
   localparam int SLOT_STOP_BLOCK = 77;
   localparam int SNAPSHOT_WAIT = 40;
@@ -332,6 +332,8 @@ module dfse_tb;
       have_last = 1'b0;
     if (!rst_n && reset_cycles > RESET_GRACE)
       stream_live = 1'b0;
+    if (armed && reset_cycles == RESET_GRACE + 1 && decision_data !== '0)
+      fail($sformatf("decision_data is %h on the third clk edge of rst_n, expected 0", decision_data));
 
     if (armed) begin
       if (sample_valid && sample_beat >= 0) begin
@@ -365,6 +367,7 @@ module dfse_tb;
   bit garbage = 1'b0;
   bit hold_core_reset = 1'b1;
   bit beat_at_release = 1'b0;
+  bit beat_at_apb_release = 1'b0;
 
   function automatic logic [447:0] random_beat();
     logic [447:0] beat;
@@ -388,7 +391,9 @@ module dfse_tb;
       sample_valid <= 1'b1;
       sample_data <= random_beat();
       sample_beat <= -1;
-    end else if (feed_next < feed_end && feed_slot()) begin
+    end else if (feed_next < feed_end && (feed_slot() || beat_at_apb_release)) begin
+      if (beat_at_apb_release)
+        $display("beat %0d offered in the first clk cycle after presetn", feed_next);
       sample_valid <= 1'b1;
       sample_data <= beat_data(feed_next);
       sample_beat <= feed_next;
@@ -398,6 +403,7 @@ module dfse_tb;
       sample_data <= random_beat();
       sample_beat <= -1;
     end
+    beat_at_apb_release = 1'b0;
   end
 
   task automatic feed(int mode, int beats);
@@ -628,11 +634,27 @@ module dfse_tb;
     string pattern;
     real rate;
     logic [31:0] lost_count;
+    logic [31:0] lost_before;
+    int lost_rises;
     power_on();
     configure(SET_A, 0);
     start_epoch(SET_A, CASE_STREAM, 1'b1);
     allow_loss = 1'b1;
     feed(FEED_FULL, workload_beats);
+
+    // LOST_COUNT read back to back while it counts, each read one whole snapshot
+    lost_before = 0;
+    lost_rises = 0;
+    while (feed_next < feed_end) begin
+      apb_read(LOST_COUNT, lost_count);
+      if (lost_count < lost_before)
+        fail($sformatf("LOST_COUNT read %0d after %0d", lost_count, lost_before));
+      else if (lost_count > lost_before)
+        lost_rises++;
+      lost_before = lost_count;
+    end
+    if (lost_rises < 2)
+      fail($sformatf("LOST_COUNT changed %0d times while it was read", lost_rises));
     wait_fed();
     wait_blocks(completed_blocks(), 3000, "after the input stopped");
     idle_cycles(800);
@@ -711,6 +733,9 @@ module dfse_tb;
   endtask
 
   task automatic run_core_reset();
+    logic [31:0] read_data;
+    bit error;
+    int waits;
     power_on();
     configure(SET_A, 16'h7000);
     start_epoch(SET_A, CASE_STREAM, 1'b0);
@@ -728,6 +753,12 @@ module dfse_tb;
     apb_expect(SWITCH_BLOCK, 32'h0000_7000, "during rst_n");
     @(posedge clk);
     hold_core_reset = 1'b0;
+
+    // read set up in the first pclk cycle after rst_n ends
+    @(posedge rst_n);
+    apb_transfer(1'b0, CTRL, '0, read_data, error, waits);
+    if (error || waits != 0 || read_data !== 1)
+      fail($sformatf("read of CTRL set up in the first cycle after rst_n: %h, pslverr %b, %0d wait cycles", read_data, error, waits));
     repeat (100) @(posedge clk);
     garbage = 1'b0;
     settle();
@@ -770,6 +801,26 @@ module dfse_tb;
     wait_blocks(20, 1500, "stream after the second rst_n");
     idle_cycles(800);
     expect_blocks(20, "stream after the second rst_n");
+
+    // set b written during rst_n, COMMIT set up in the first pclk cycle after it ends
+    @(posedge clk);
+    hold_core_reset = 1'b1;
+    write_coefs(SET_B);
+    @(posedge clk);
+    hold_core_reset = 1'b0;
+    @(posedge rst_n);
+    apb_transfer(1'b1, COMMIT, 1, read_data, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("COMMIT set up in the first cycle after rst_n: pslverr %b, %0d wait cycles", error, waits));
+    wait_status(CONFIGURED | PENDING, CONFIGURED, 200, "commit in the first cycle after rst_n");
+    settle();
+    apb_expect(ACTIVE_BLOCK, 0, "commit in the first cycle after rst_n");
+    start_epoch(SET_B, CASE_STREAM, 1'b0);
+    feed(FEED_LANE, 8 * 20 + 8);
+    wait_fed();
+    wait_blocks(20, 1500, "stream after the third rst_n");
+    idle_cycles(800);
+    expect_blocks(20, "stream after the third rst_n");
   endtask
 
   task automatic run_apb_reset();
@@ -805,14 +856,15 @@ module dfse_tb;
     end
     pclk_edge();
     presetn = 1'b1;
+    beat_at_apb_release = 1'b1;
     waits = 0;
     @(negedge pclk);
     while (!apb_pready && waits < 20) begin
       waits++;
       @(negedge pclk);
     end
-    if (waits == 0)
-      fail("a read completed in the first cycle after presetn was released");
+    if (waits != 3)
+      fail($sformatf("a read held across presetn waited %0d access cycles after presetn rose, expected 3", waits));
     if (waits >= 20)
       fail("a read held across presetn never completed");
     else if (apb_prdata !== 0 || apb_pslverr)
@@ -832,9 +884,10 @@ module dfse_tb;
     presetn = 1'b0;
     repeat (3) pclk_edge();
     presetn = 1'b1;
+    beat_at_apb_release = 1'b1;
     apb_transfer(1'b1, SWITCH_BLOCK, 32'h0000_2a5c, read_data, error, waits, 1'b1);
-    if (waits == 0)
-      fail("a write completed in the first cycle after presetn was released");
+    if (waits != 2)
+      fail($sformatf("a write set up in the first cycle after presetn waited %0d access cycles, expected 2", waits));
     if (error)
       fail("a write in the first cycle after presetn completed with apb_pslverr");
     apb_expect(SWITCH_BLOCK, 32'h0000_2a5c, "write in the first cycle after presetn:");
@@ -849,6 +902,7 @@ module dfse_tb;
     presetn = 1'b0;
     repeat (3) pclk_edge();
     presetn = 1'b1;
+    beat_at_apb_release = 1'b1;
     repeat (4) @(posedge pclk);
     apb_expect_masked(STATUS, ~CONFIGURED, 0, "after presetn during a load");
     wait (beats_in > 8 * switch_first + 64);
@@ -902,6 +956,7 @@ module dfse_tb;
     presetn = 1'b0;
     repeat (3) pclk_edge();
     presetn = 1'b1;
+    beat_at_apb_release = 1'b1;
     repeat (4) @(posedge pclk);
     write_coefs(SET_A);
     apb_write(SWITCH_BLOCK, switch_fourth);
@@ -920,6 +975,7 @@ module dfse_tb;
     presetn = 1'b0;
     repeat (3) pclk_edge();
     presetn = 1'b1;
+    beat_at_apb_release = 1'b1;
     repeat (4) @(posedge pclk);
     expect_reset_values("after presetn in mid-traffic");
     write_coefs(SET_B);
@@ -951,6 +1007,8 @@ module dfse_tb;
     int switch_first;
     int earliest;
     int latest;
+    int old_reads;
+    bit switched;
     power_on();
     configure(SET_A, 16'h0123);
     start_epoch(SET_A, CASE_STREAM, 1'b0);
@@ -960,7 +1018,7 @@ module dfse_tb;
 
     // future switch, then refused commits
     wait (beats_in >= 8 * 24);
-    switch_first = current_block() + 12;
+    switch_first = current_block() + 24;
     apb_write(SWITCH_BLOCK, switch_first);
     apb_write(COMMIT, 1);
     add_switch(switch_first, SET_B);
@@ -969,6 +1027,32 @@ module dfse_tb;
     apb_write(TAP0, {24'h0, coef(SET_A, 0) ^ 8'h30});
     apb_refused(1'b1, COMMIT, 1, "commit while pending");
     wait_status(PENDING, PENDING, 0, "after a refused commit");
+
+    // writes while pending take effect in the registers alone
+    apb_expect(SWITCH_BLOCK, switch_first + 3, "SWITCH_BLOCK written while pending:");
+    apb_expect(TAP0, {24'h0, coef(SET_A, 0) ^ 8'h30}, "TAP0 written while pending:");
+    apb_write(CTRL, 0);
+    apb_expect(CTRL, 0, "CTRL written while pending:");
+
+    // ACTIVE_BLOCK read back to back across the switch, each read one whole snapshot
+    old_reads = 0;
+    switched = 1'b0;
+    while (!switched && old_reads < 400) begin
+      apb_read(ACTIVE_BLOCK, active);
+      if (active == switch_first)
+        switched = 1'b1;
+      else if (active == 0)
+        old_reads++;
+      else
+        fail($sformatf("ACTIVE_BLOCK read %0d during the switch, expected 0 or %0d", active, switch_first));
+    end
+    if (old_reads == 0)
+      fail("the switch had happened before ACTIVE_BLOCK was first read");
+    repeat (4) begin
+      apb_read(ACTIVE_BLOCK, active);
+      if (active != switch_first)
+        fail($sformatf("ACTIVE_BLOCK read %0d after it had read %0d", active, switch_first));
+    end
     wait_status(PENDING, 0, 300, "future switch");
     settle();
     apb_expect(ACTIVE_BLOCK, switch_first, "future switch");
@@ -1178,6 +1262,9 @@ module dfse_tb;
   task automatic run_registers();
     logic [11:0] unmapped [12] = '{12'h018, 12'h01c, 12'h020, 12'h03c, 12'h068, 12'h07c,
                                  12'h090, 12'h0fc, 12'h100, 12'h7f0, 12'h800, 12'hffc};
+    logic [31:0] read_data;
+    bit error;
+    int waits;
     power_on();
     settle();
 
@@ -1230,9 +1317,18 @@ module dfse_tb;
     apb_expect(TAP0, 32'h0000_00a7, "byte offset ignored:");
     apb_write(TAP0, {24'h0, 8'h5b});
 
+    // apb_prdata of a write, and of an unmapped read, is 0
+    apb_expect(SWITCH_BLOCK, 32'h0000_5678, "before a write:");
+    apb_transfer(1'b1, SWITCH_BLOCK, 32'h0000_5678, read_data, error, waits);
+    if (error || read_data !== 0)
+      fail($sformatf("write to SWITCH_BLOCK completed with apb_prdata %h, pslverr %b", read_data, error));
+
     // unmapped addresses
     foreach (unmapped[i]) begin
-      apb_refused(1'b0, unmapped[i], 0, "unmapped address");
+      apb_expect(SWITCH_BLOCK, 32'h0000_5678, "before an unmapped read:");
+      apb_transfer(1'b0, unmapped[i], '0, read_data, error, waits);
+      if (!error || read_data !== 0)
+        fail($sformatf("read of unmapped %h completed with apb_prdata %h, pslverr %b", unmapped[i], read_data, error));
       apb_refused(1'b1, unmapped[i], 32'hffff_ffff, "unmapped address");
     end
     apb_expect(CTRL, 0, "after unmapped writes:");
