@@ -72,7 +72,7 @@ step tools tools_present
 # benches and mutants beside the flow
 (
     step model model_tests
-    step block_wrap tests/unit/run.sh
+    step unit tests/unit/run.sh
     step tile_bench sign_off dfse_tile --only lock,design,bench,mutants,coverage --out build/ci/dfse_tile
     step top_bench sign_off dfse --only lock,design,bench,mutants,coverage --out build/ci/dfse
 ) &

@@ -103,6 +103,10 @@ module dfse_wrap_tb;
   longint switch_index = -1;
   int switches_seen = 0;
 
+  // while sweeping, the slot of each dispatch is recorded and judged afterwards
+  bit sweeping = 1'b0;
+  bit swept_slot [longint];
+
   // port monitor, sampled away from the active edge
   always @(negedge clk) begin
     cycle++;
@@ -129,7 +133,9 @@ module dfse_wrap_tb;
           expected_slot = !expected_slot;
           switches_seen++;
         end
-        if (dispatch_coef_slot !== expected_slot)
+        if (sweeping)
+          swept_slot[dispatched] = dispatch_coef_slot;
+        else if (dispatch_coef_slot !== expected_slot)
           fail($sformatf("dispatch %0d (block number %0d) uses coefficient slot %b, expected %b",
                          dispatched, dispatched % NUMBERS, dispatch_coef_slot, expected_slot));
         dispatched++;
@@ -212,6 +218,56 @@ module dfse_wrap_tb;
     $finish;
   end
 
+  // The load lands around the dispatch of the named block. The switch must come at that
+  // block without LATE or at the next one with LATE, and the dispatches must follow the record.
+  task automatic sweep_landing();
+    longint target;
+    longint toggle;
+    bit late_before;
+    int last_opened;
+    int on_time;
+    int late;
+    on_time = 0;
+    late = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      repeat (4) begin
+        last_opened = opened;
+        wait (opened != last_opened);
+      end
+      repeat (phase) @(negedge clk);
+      target = opened + 1;
+      late_before = late_toggle;
+      swept_slot.delete();
+      sweeping = 1'b1;
+      raise(BLOCK_NUMBER_BITS'(target));
+      complete(1000, $sformatf("landing sweep, phase %0d", phase));
+      toggle = -1;
+      foreach (swept_slot[index])
+        if (toggle < 0 && swept_slot[index] !== expected_slot)
+          toggle = index;
+      foreach (swept_slot[index])
+        if (swept_slot[index] !== (index >= toggle && toggle >= 0 ? !expected_slot : expected_slot))
+          fail($sformatf("landing sweep, phase %0d: dispatch %0d uses slot %b, the switch is at %0d",
+                         phase, index, swept_slot[index], toggle));
+      if (toggle != target && toggle != target + 1)
+        fail($sformatf("landing sweep, phase %0d: block %0d named, dispatches switch at %0d", phase, target, toggle));
+      if (active_block !== BLOCK_NUMBER_BITS'(toggle))
+        fail($sformatf("landing sweep, phase %0d: active_block %0d, dispatches switch at %0d", phase, active_block, toggle));
+      if ((late_toggle != late_before) != (toggle != target))
+        fail($sformatf("landing sweep, phase %0d: block %0d named, switch at %0d, LATE event %b",
+                       phase, target, toggle, late_toggle != late_before));
+      if (toggle == target)
+        on_time++;
+      else
+        late++;
+      expected_slot = !expected_slot;
+      sweeping = 1'b0;
+    end
+    $display("landing sweep: %0d switches at the named block, %0d at the next", on_time, late);
+    if (on_time == 0 || late == 0)
+      fail("the landing sweep never crossed the dispatch of the named block");
+  endtask
+
   initial begin
     longint target;
     bit late_before;
@@ -291,6 +347,8 @@ module dfse_wrap_tb;
     resume();
     complete(1000, "named the next block");
     expect_switch(target, 1'b0, late_before, "named the next block");
+
+    sweep_landing();
 
     // core reset in mid-stream: numbering and the first-block flag start again
     wait_opened(NUMBERS + 60);

@@ -5,36 +5,57 @@ set -u
 cd "$(dirname "$0")/../.."
 
 build=build/tb/unit
-sources=(rtl/dfse_pkg.sv rtl/dfse_sync.sv rtl/dfse_clock_gate.sv sim/ICGx1_ASAP7_75t_R.v
-         rtl/dfse_commit.sv rtl/dfse_feeder.sv)
-for replacement in "$@"; do
+replacements=("$@")
+for replacement in "${replacements[@]}"; do
   if [ ! -f "$replacement" ]; then
     echo "FAIL  no file $replacement"
     exit 1
   fi
-  for i in "${!sources[@]}"; do
-    if [ "$(basename "${sources[$i]}")" = "$(basename "$replacement")" ]; then
-      sources[$i]=$replacement
-    fi
-  done
 done
 
 rm -rf "$build"
 mkdir -p "$build"
+failed=0
 
-# wrap of the block number
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-     --Mdir "$build/wrap" --top-module dfse_wrap_tb -o wrap \
-     "${sources[@]}" tests/unit/dfse_wrap_tb.sv > "$build/wrap_build.log" 2>&1; then
-  tail -20 "$build/wrap_build.log"
-  echo "FAIL  dfse_wrap_tb did not build"
-  exit 1
-fi
-timeout 300 "$build/wrap/wrap" > "$build/wrap.log" 2>&1
-status=$?
-grep -E "ERROR|switch at|blocks since" "$build/wrap.log"
-if [ $status -ne 0 ] || [ "$(grep -v '^-' "$build/wrap.log" | grep -v '^$' | tail -1)" != "BENCH PASS" ]; then
-  echo "FAIL  dfse_wrap_tb (log in $build/wrap.log)"
-  exit 1
-fi
-echo "PASS  dfse_wrap_tb"
+# bench name, then its design files
+unit() {
+  local name=$1
+  shift
+  local sources=(rtl/dfse_pkg.sv rtl/dfse_sync.sv rtl/dfse_clock_gate.sv sim/ICGx1_ASAP7_75t_R.v "$@")
+  for replacement in "${replacements[@]}"; do
+    for i in "${!sources[@]}"; do
+      if [ "$(basename "${sources[$i]}")" = "$(basename "$replacement")" ]; then
+        sources[$i]=$replacement
+      fi
+    done
+  done
+
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+       --Mdir "$build/$name" --top-module "$name" -o "$name" \
+       "${sources[@]}" "tests/unit/$name.sv" > "$build/${name}_build.log" 2>&1; then
+    tail -20 "$build/${name}_build.log"
+    echo "FAIL  $name did not build"
+    failed=1
+    return
+  fi
+  timeout 300 "$build/$name/$name" > "$build/$name.log" 2>&1
+  local status=$?
+  grep -E "ERROR|switch at|blocks since|sweep|lead|PENDING reads" "$build/$name.log"
+  if [ $status -ne 0 ] || [ "$(grep -v '^-' "$build/$name.log" | grep -v '^$' | tail -1)" != "BENCH PASS" ]; then
+    echo "FAIL  $name (log in $build/$name.log)"
+    failed=1
+    return
+  fi
+  echo "PASS  $name"
+}
+
+# wrap of the block number, and the commit's landing around a dispatch
+unit dfse_wrap_tb rtl/dfse_commit.sv rtl/dfse_feeder.sv
+
+# register block, W1C, reads and COMMIT at the edges of its two handshakes
+unit dfse_regs_tb rtl/dfse_regs.sv
+
+# top's decision write queues, two tiles on one buffer and the drain first
+unit dfse_decision_write_tb rtl/dfse_decision_write.sv rtl/dfse_sram_256x64.sv sim/fakeram_256x64.v
+
+exit $failed
