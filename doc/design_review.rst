@@ -35,7 +35,7 @@ specification and the test or run that covers it. Bench runs are named by their
      - Block 0 is dispatched on beat 0 and its engine substitutes zeros for
        its three warm-up words.
      - Every bench run checks the first 512 decisions after reset against the
-       model, and ``reset_core`` does so again after a mid-traffic core reset.
+       model, and ``core_reset`` does so again after a mid-traffic core reset.
    * - R3
      - The commit crosses a two-flop synchronizer, so the first block using
        new coefficients varied by one from run to run.
@@ -96,7 +96,7 @@ specification and the test or run that covers it. Bench runs are named by their
      - high
      - After a core reset the core is unconfigured and software commits
        again. The held set has no reset.
-     - Bench runs ``reset_core`` and ``reset_apb``, each reset alone in
+     - Bench runs ``core_reset`` and ``apb_reset``, each reset alone in
        mid-traffic with an access in the first cycle after it ends.
    * - R10
      - A transfer in the first ``pclk`` cycle after ``presetn`` rises completed
@@ -105,7 +105,7 @@ specification and the test or run that covers it. Bench runs are named by their
      - medium
      - ``apb_pready`` stays low until the register block's synchronized reset
        is released.
-     - Bench run ``reset_apb``, with a write in the first cycle after
+     - Bench run ``apb_reset``, with a write in the first cycle after
        ``presetn`` ends, read back afterwards.
    * - R11
      - The first plan put the best-state search, a decision mux and a branch

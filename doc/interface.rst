@@ -1,8 +1,13 @@
 Matlock-DFSE interface
 ======================
 
-This chapter gives what is seen at the ports and registers of ``dfse`` and of
-its tile ``dfse_tile``. The behaviour behind them is in the specification.
+``dfse`` takes equalized samples and returns PAM4 decisions at its north edge,
+and is configured through an APB port on its west edge. Its eight tiles,
+``dfse_tile``, each hold E = ``ENGINES_PER_TILE`` engines (8 in this design)
+and reach the top only through the tile ports given at the end of this
+chapter. How the stream is decoded is given in the specification. A cycle is a
+``clk`` cycle unless ``pclk`` is named, an edge is a rising edge, and a signal
+is sampled by the edge at the end of the cycle in which it is driven.
 
 Top ports
 ---------
@@ -11,9 +16,9 @@ Top ports
 Port               Dir  Width  Edge   Function
 =================  ===  =====  =====  ================================================
 clk                in   1      west   core clock, 1.0 GHz
-rst_n              in   1      west   core reset, active low
+rst_n              in   1      west   core reset, active low, asynchronous to clk
 pclk               in   1      west   APB clock, 100 MHz, asynchronous to clk
-presetn            in   1      west   APB reset, active low
+presetn            in   1      west   APB reset, active low, asynchronous to pclk
 sample_valid       in   1      north  a beat is on sample_data in this cycle
 sample_data        in   448    north  sample s in bits 7s+6:7s, sample 0 first in time
 decision_valid     out  1      north  a beat is on decision_data in this cycle
@@ -21,55 +26,81 @@ decision_data      out  128    north  decision s in bits 2s+1:2s, decision 0 fir
 apb_psel           in   1      west   APB select
 apb_penable        in   1      west   APB enable
 apb_pwrite         in   1      west   APB write
-apb_paddr          in   12     west   APB byte address
-apb_pwdata         in   32     west   APB write data
-apb_prdata         out  32     west   APB read data
+apb_paddr          in   12     west   APB byte address, bits 11:2 decoded
+apb_pwdata         in   32     west   APB write data, bits 15:0 used
+apb_prdata         out  32     west   APB read data, bits 31:16 always 0
 apb_pready         out  1      west   APB ready
 apb_pslverr        out  1      west   APB error
-scan_en            in   1      west   scan shift enable
-test_mode          in   1      west   test mode, bypasses the reset synchronizers
+scan_en            in   1      west   scan shift enable, 0 in func
+test_mode          in   1      west   bypasses the reset synchronizers, 0 in func
 scan_in            in   35     west   scan chain inputs
 scan_out           out  35     west   scan chain outputs
 =================  ===  =====  =====  ================================================
 
 Samples and decisions are in bit order from the west corner of the north edge,
 samples on M5 and decisions on M7. There are no pins on the south and east
-edges.
+edges. The scan chains exist only in the netlist after scan stitching, so in
+the RTL ``scan_out`` is 0. The tile chains reach ``scan_in`` and ``scan_out``
+only while ``scan_en`` is 1.
+
+The port budgets in func are 400 ps of input delay on ``sample_*`` and 450 ps
+of output delay on ``decision_*`` against ``clk``, and 5 ns of input and output
+delay on ``apb_*`` against ``pclk``.
 
 Sample port
 ~~~~~~~~~~~
 
-The sample port has no back-pressure. A beat is taken in every cycle in which
-``sample_valid`` is high while the stream runs. The beat is registered under
-the pins, and whether it is taken is decided in the next cycle. A beat offered while the core is
-in reset, unconfigured, or not yet enabled is dropped without a trace. The
-first beat taken after the stream starts is beat 0.
+The sample port has no back-pressure. The beat on ``sample_data`` is registered
+at the edge that samples ``sample_valid`` high, and the feeder takes or drops
+it in the next cycle. Once the stream runs, every beat is taken. Before that, a
+beat is taken only when the core is configured and sees ENABLE set, and it is
+then beat 0. Every other beat is dropped without a trace, among them every beat
+while ``rst_n`` is asserted and until a commit has landed after it.
 
-``sample_*`` is timed against ``clk`` with an input delay of 400 ps.
+ENABLE reaches the feeder through a two-flop synchronizer. The first beat that
+sees it is the one sampled at the second ``clk`` edge after the ``pclk`` edge
+that completes the CTRL write, or at the third when those two edges fall too
+close together. The first COMMIT after a core reset lands in the same way, and
+the first beat that sees the core configured is the one sampled at the 11th
+``clk`` edge after the ``pclk`` edge that completes the COMMIT transfer, or at
+the 12th. STATUS.CONFIGURED shows the landing later than that, so a stream
+started after CONFIGURED reads 1 and ENABLE has been written begins with its
+first beat.
 
 Decision port
 ~~~~~~~~~~~~~
 
-``decision_valid`` is high for each output beat, eight per block, in block
-order. The port has no back-pressure. Between blocks, and while the next block
-is not complete, ``decision_valid`` is low and ``decision_data`` holds its last
-value. A lost block leaves as eight beats of zeros.
+Blocks leave in the order k = 0, 1, 2 and so on, each as eight beats in
+consecutive cycles with ``decision_valid`` high. Beat i of block k carries
+decisions 64i to 64i+63. The next block can follow in the next cycle. Between
+blocks ``decision_valid`` is low and ``decision_data`` holds its last value. A
+block leaves only after its trailing beat 8k+8 has been taken at the sample
+port, so blocks wait while the input stops. A lost block leaves as eight beats
+of zeros. The port has no back-pressure.
 
-``decision_*`` is timed against ``clk`` with an output delay of 450 ps.
+``rst_n`` clears ``decision_valid`` and ``decision_data`` to 0 at the third edge
+that samples it low (see Resets).
 
 APB port
 ~~~~~~~~
 
-The APB port follows APB3 with ``pclk``. A transfer has a setup cycle
+The APB port follows APB3 on ``pclk``. A transfer has a setup cycle
 (``apb_psel`` high, ``apb_penable`` low) and one or more access cycles
-(``apb_penable`` high) and completes in the access cycle in which
-``apb_pready`` is high. ``apb_pready`` is high in every access cycle except
-while the register block's synchronized reset is still asserted. ``apb_prdata``
-and ``apb_pslverr`` are valid in the completing cycle. Accesses to addresses
-not in the register map, and refused commits, complete with ``apb_pslverr``
-high and change nothing. Only ``apb_paddr[11:2]`` is decoded.
+(``apb_penable`` high), and it completes at the edge that ends the access cycle
+in which ``apb_pready`` is high. ``apb_pready`` is high except around
+``presetn`` (see Resets), so outside a reset every transfer completes after one
+access cycle.
 
-``apb_*`` is timed against ``pclk`` with input and output delays of 5 ns.
+The register block samples the read value and the error at the edge that ends
+the setup cycle (or the last access cycle with ``apb_pready`` low), and drives
+them on ``apb_prdata`` and ``apb_pslverr`` in the completing cycle. A read
+therefore returns the value that the register holds in that cycle, and a write
+takes effect at the completing edge. ``apb_prdata`` is 0 in a write. Outside
+the completing cycle both outputs carry no meaning.
+
+A transfer to an address outside the register map, and a refused COMMIT,
+complete with ``apb_pslverr`` high and change nothing, and an unmapped read
+returns 0.
 
 Registers
 ---------
@@ -82,7 +113,7 @@ Offset   Name          Access  Fields
 0x000    CTRL          RW      [0] ENABLE
 0x004    STATUS        RO/W1C  [0] CONFIGURED (RO), [1] PENDING (RO),
                                [2] LATE (W1C), [3] LOST (W1C)
-0x008    COMMIT        WO      [0] write 1 to commit; reads 0
+0x008    COMMIT        WO      [0] write 1 to commit, reads 0
 0x00C    SWITCH_BLOCK  RW      [15:0] first block to use the next set
 0x010    ACTIVE_BLOCK  RO      [15:0] block of the last switch
 0x014    LOST_COUNT    RO      [15:0] lost blocks since the core reset
@@ -91,119 +122,257 @@ Offset   Name          Access  Fields
 0x080    LEVEL0 to 3   RW      [7:0] L[0] to L[3] at 0x080 + 4i
 =======  ============  ======  ============================================
 
-Reset values are 0. ``presetn`` resets every register in this table. Writes to
-read-only fields are ignored and complete without error, and COMMIT reads 0.
-Only ``apb_pwdata[15:0]`` is used.
+Every other word address between 0x000 and 0xFFC is unmapped, 0x018 to 0x03C,
+0x068 to 0x07C and 0x090 upwards among them. Reset values are 0. ``presetn``
+resets every register in the table. ``rst_n`` resets none of them, although
+CONFIGURED, ACTIVE_BLOCK and LOST_COUNT follow the core through the snapshot.
+Writes to read-only fields are ignored and complete without error.
 
 CTRL.ENABLE
-   Allows the stream to start. It is passed to the core through a two-flop
-   synchronizer, and the core samples it only until the stream has started.
-   Once the stream has started, clearing ENABLE and setting it again have no
-   effect until the next core reset. Neither stops the stream nor restarts the
-   block numbering.
+   Starts the stream. The core samples it only until the stream has started,
+   and afterwards clearing or setting it has no effect until the next core
+   reset. Neither stops the stream nor restarts the block numbering.
 
 STATUS.CONFIGURED
-   A commit has landed in the core since its last reset.
+   A commit has landed in the core since its last reset (from the snapshot).
 
 STATUS.PENDING
-   A commit is in progress: from the accepted COMMIT write until the
-   four-phase handshake has ended. The handshake ends only after the switch has
-   happened and no block uses the old coefficient slot.
+   Set from the edge that completes an accepted COMMIT until the core's
+   acknowledge has been seen to fall. The core acknowledges once the switch has
+   happened and no block uses the old coefficient slot. After ``presetn``,
+   PENDING also reads 1 until the core has dropped the acknowledge of a
+   handshake that the reset cut short.
 
 STATUS.LATE
-   Set when a switch happened later than SWITCH_BLOCK because that block had
-   already been dispatched when the load landed. Cleared by writing 1.
+   Set when a switch came later than SWITCH_BLOCK because that block had already
+   been dispatched when the load landed. Cleared by writing 1.
 
 STATUS.LOST
-   Set when LOST_COUNT changes to a non-zero value. Cleared by writing 1.
+   Set when LOST_COUNT changes to a value other than 0. Cleared by writing 1.
 
 COMMIT
    A write with bit 0 set copies TAP0 to TAP9, LEVEL0 to LEVEL3 and
-   SWITCH_BLOCK into the held set and raises the request. It is refused with
-   ``apb_pslverr`` while PENDING is set. A write with bit 0 clear does nothing.
+   SWITCH_BLOCK into the held set and raises the request to the core. It is
+   refused with ``apb_pslverr`` when PENDING is set in its setup cycle, that is
+   exactly when a read of STATUS set up in the same cycle would show PENDING. A
+   write with bit 0 clear does nothing. The rules of the switch are given in
+   the specification (Coefficient sets and start-up).
 
-ACTIVE_BLOCK, LOST_COUNT, CONFIGURED
-   Read from a snapshot of the core's status, which the status handshake
-   refreshes continuously, about every eight ``pclk`` cycles. A read can
-   therefore lag the core by up to two refreshes. LOST_COUNT wraps at 65536.
+ACTIVE_BLOCK, LOST_COUNT
+   From the snapshot. ACTIVE_BLOCK is the number of the block that first used
+   the set of the last switch, 0 for a commit that landed before the stream
+   started. LOST_COUNT counts a lost block when the feeder loses it, long before
+   the drain sends its zeros, and wraps at 65536.
 
-Status crossing rules: STATUS.LATE is set by a change of a toggle bit carried
-in the snapshot, and STATUS.LOST by a change of LOST_COUNT to a non-zero value.
-The first snapshot after ``presetn`` only initializes the comparison and sets
-neither bit. A snapshot taken after a core reset shows LOST_COUNT 0 and
-CONFIGURED 0, which sets neither bit.
+Status snapshot
+~~~~~~~~~~~~~~~
+
+CONFIGURED, ACTIVE_BLOCK and LOST_COUNT are read from a copy of the core's
+status, which a four-phase handshake refreshes continuously, every 53 to 60
+``clk`` cycles at the nominal clocks. Each refresh changes all three at one
+``pclk`` edge. A read returns the core's state from at most 90 ns before its
+setup cycle ended.
+
+STATUS.LATE is set by a change of a toggle bit in the snapshot, and STATUS.LOST
+by a change of LOST_COUNT to a value other than 0. The first snapshot after
+``presetn`` and the first after a core reset set neither bit. Between
+``presetn`` and the first snapshot after it, CONFIGURED, ACTIVE_BLOCK and
+LOST_COUNT read 0. Between a core reset and the first snapshot after it, they
+still show the core's state from before the reset. Either first snapshot
+arrives within 100 ns after the reset ends.
+
+Resets
+------
+
+Both reset pins pass two flops in their own clock domain, and every reset in
+the design is synchronous. A reset therefore takes effect at the third edge
+that samples its pin low and is last applied at the second edge that samples
+it high. In ``test_mode`` the pins act directly.
+
+``rst_n`` alone
+   The feeder, the tiles, the drain, the core side of both handshakes and both
+   coefficient slots are reset from the third ``clk`` edge that samples
+   ``rst_n`` low, and the tiles one edge later. ``decision_valid`` and
+   ``decision_data`` are 0 from that edge, and beats that leave before it are
+   decisions of the stream in progress. Blocks in flight are discarded. The
+   register block keeps its values and answers without wait cycles throughout.
+   STATUS.CONFIGURED reads 0 from the first snapshot after the reset. Software
+   commits again, and the stream restarts at beat 0 with the first valid beat
+   after that commit has landed while ENABLE is set. A commit request that is
+   still raised when the reset ends is served as a new one, so in that case the
+   stream restarts without a further COMMIT.
+
+``presetn`` alone
+   Every register in the table and the commit request are reset. The held set
+   is not, so a core that is still capturing it sees stable data. ``apb_pready``
+   falls at the third ``pclk`` edge that samples ``presetn`` low and rises at
+   the third that samples it high, so a transfer set up in the first ``pclk``
+   cycle after ``presetn`` rises waits two access cycles. A transfer that
+   completes before ``apb_pready`` falls completes normally, and a write in it
+   is then reset. The core keeps its coefficient slots and runs the stream on.
+   Since ENABLE has no effect on a running stream, decisions continue
+   unchanged and the block numbering goes on. Software restores the registers,
+   and its next commit switches at the block that SWITCH_BLOCK names.
 
 Requests that meet
 ------------------
 
-==========================================  =====================================
-Case                                        Outcome
-==========================================  =====================================
-COMMIT while PENDING                        refused with ``apb_pslverr``; the held
-                                            set and the request are unchanged
-W1C of LATE or LOST in the cycle in which   the set wins; the bit stays 1
-the snapshot sets it
-APB access in the first cycle after         the access is held with
-``presetn`` is released                     ``apb_pready`` low until the
-                                            synchronized reset has been released,
-                                            then completes normally
-Sample beat while ``rst_n`` is asserted,    dropped
-or in the first cycles after it is
-released
-Sample beat before the core is configured   dropped
-and enabled
-Feeder write and tile read on one sample    the write wins; the read is refused
-bank in one cycle                           (``rd_data_valid`` low) and the tile
-                                            repeats it
-Drain read and collector write on one       the drain wins; the write waits in its
-decision buffer in one cycle                tile's write queue
-Collector writes of two tiles to one        round robin between the two tiles
-decision buffer in one cycle
-Read requests of several engines in one     round robin between the engines
-tile
-Commit request still raised when            served when the core reset ends
-``rst_n`` is released
-``presetn`` while the core captures or      the core finishes the load and the
-loads a set                                 switch with the held set, which has no
-                                            reset, raises no acknowledge, and
-                                            serves the next request as a new one
-COMMIT after a switch while blocks          refused with ``apb_pslverr``, since
-dispatched before it still run              PENDING stays set until no block uses
-                                            the old slot
-First COMMIT after a core reset, with       switches at once and applies from
-ENABLE set and any SWITCH_BLOCK             block 0
-COMMIT after ``presetn`` alone while the    switches at SWITCH_BLOCK by the modulo
-stream runs, before ENABLE is set again     rule, whatever ENABLE holds
-SWITCH_BLOCK named across the wrap of the   compared modulo 65536, so a block up
-block number                                to 32767 ahead is taken as ahead
-==========================================  =====================================
+The table gives the outcome wherever two requests can meet on one register,
+memory or handshake, and the bench run (``+test``) or unit bench
+(tests/unit) that checks it.
 
-Each reset alone
-----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
 
-``rst_n`` alone
-   The feeder, the tiles, the drain, the core side of both handshakes and both
-   coefficient slots are reset. Blocks in flight are discarded. The reset
-   passes a two-flop synchronizer, so ``decision_valid`` is low from the fourth
-   ``clk`` cycle after ``rst_n`` is first sampled low, and beats in those
-   cycles are still correct decisions. The register
-   block keeps its values. STATUS.CONFIGURED reads 0 from the next snapshot.
-   Software must commit again, and the stream restarts at beat 0 with the
-   first valid beat after the load has landed (ENABLE still set). A commit
-   request that is still raised when the reset ends is served as a new one,
-   so in that case the stream restarts without a further COMMIT.
-
-``presetn`` alone
-   Every register above and the request are reset. The held set is not. The
-   core keeps its coefficient slots and keeps running the stream. Since ENABLE
-   has no effect on a running stream, decisions continue unchanged and the
-   block numbering goes on. Software restores the registers, and its next
-   commit switches at the block that SWITCH_BLOCK names.
+   * - Case
+     - Outcome
+     - Checked by
+   * - COMMIT while PENDING is set
+     - Refused with ``apb_pslverr``. The held set, the request and the pending
+       switch are unchanged.
+     - ``commit`` (two refused commits, then decisions with the first set),
+       ``retry``, ``block_numbers``
+   * - COMMIT set up in the cycle in which PENDING falls
+     - Refused exactly when a read of STATUS set up in the same cycle shows
+       PENDING, accepted otherwise.
+     - ``dfse_regs_tb`` (COMMIT swept over the fall of PENDING)
+   * - Write to a TAP or LEVEL register while PENDING is set
+     - The register takes the value and reads it back. The pending switch
+       keeps the held set.
+     - ``commit`` (TAP0 read back, decisions with the first set)
+   * - Write to SWITCH_BLOCK while PENDING is set
+     - The register takes the value and reads it back. The pending switch
+       keeps the block of its own COMMIT.
+     - ``commit`` (SWITCH_BLOCK read back, ACTIVE_BLOCK shows the first block)
+   * - Write to CTRL while PENDING is set
+     - ENABLE takes the value. The pending switch is unchanged, and a running
+       stream goes on.
+     - ``commit`` (ENABLE cleared before the switch), ``apb_reset`` (ENABLE
+       set before the switch)
+   * - W1C of LATE or LOST completing at the edge at which a snapshot sets the
+       bit
+     - The set wins and the bit stays 1. A W1C one edge later clears it.
+     - ``dfse_regs_tb`` (W1C swept over a LATE event, W1C at a LOST event)
+   * - Read of STATUS, ACTIVE_BLOCK or LOST_COUNT while a snapshot arrives
+     - The read returns the value held in its setup cycle, whole. A snapshot
+       taken at the edge that ends the setup cycle is seen by the next read.
+     - ``dfse_regs_tb`` (read swept over a snapshot), ``commit`` (ACTIVE_BLOCK
+       read back to back across a switch), ``workload`` (LOST_COUNT read back
+       to back while blocks are lost)
+   * - Load of a commit landing in the cycle in which the named block is
+       dispatched
+     - The block counts as dispatched. The switch comes at the next block and
+       sets LATE, and ACTIVE_BLOCK shows that block. Whether a COMMIT made
+       shortly before the named block lands before or after it is free, and
+       software follows ACTIVE_BLOCK and LATE.
+     - ``dfse_wrap_tb`` (landing swept over eight cycles around a dispatch),
+       ``commit`` (late switch)
+   * - COMMIT after a switch while blocks dispatched before it still run
+     - Refused until no running or queued block uses the old slot.
+     - ``retry``
+   * - COMMIT naming a block while the input has stopped before it
+     - PENDING stays set until that block is dispatched or a core reset ends
+       the stream.
+     - ``block_numbers``
+   * - Valid beat sampled within one cycle of the point at which the core
+       first sees ENABLE, or is first configured
+     - Free. The beat is dropped or becomes beat 0. Earlier beats are dropped
+       and later ones taken (see Sample port).
+     - ``ties`` (beats before ENABLE dropped, the stream after it taken from
+       beat 0)
+   * - Feeder write and tile read on one sample bank in one cycle
+     - The write goes ahead. The read is refused (``rd_data_valid`` low in the
+       next cycle), and the tile sends it again later.
+     - ``latency``, ``workload`` (about 950 and 6,900 refused reads, every
+       decision checked)
+   * - Engines of one tile that need a sample word in the same cycle
+     - The tile sends one request a cycle. The order between engines is free
+       (the tile's arbiter takes them in turn), and each engine receives its
+       own words in stream order.
+     - ``latency`` (eight engines a tile, every decision checked, latency at
+       most 640 cycles)
+   * - Block arriving for an engine whose sample slot has been released in the
+       last three cycles
+     - Free. The feeder sees ``status_sample_busy`` three cycles late, so the
+       block is kept in that slot or lost.
+     - ``workload`` (lost blocks leave as zeros and are counted, kept blocks
+       checked)
+   * - Engines of one tile with a decision word in the same cycle
+     - The tile sends one word a cycle. The order between engines is free, and
+       each word carries its own address.
+     - ``latency``, ``workload`` (every decision checked)
+   * - Words of the two tiles of a pair for one decision buffer in one cycle
+     - One is written and the other waits in its tile's queue. The tiles take
+       turns, so neither gets more than a queue of four words ahead.
+     - ``dfse_decision_write_tb`` (both tiles on one buffer, largest lead
+       checked), ``latency``
+   * - Drain read and queued write on one decision buffer in one cycle
+     - The read goes ahead and the write waits. The drain reads both buffers
+       of the pair, so neither is written in that cycle.
+     - ``dfse_decision_write_tb`` (drain reads every cycle, every read
+       checked), ``workload``
+   * - Word in flight when the write queue lowers ``wr_ready``
+     - Taken. The queue keeps room for the two words that can follow a high
+       ``wr_ready``, so it takes at most four words while nothing drains.
+     - ``dfse_decision_write_tb`` (at most four words taken while the drain
+       holds the buffers, none lost)
+   * - Drain reaching a lost block
+     - It waits until the block's trailing beat has been taken and sends
+       eight beats of zeros. It reads no buffer and sends no ``wr_free``, so
+       the engine's decision slots are unchanged.
+     - ``workload`` (zeros after the trailing beat, kept blocks checked,
+       LOST_COUNT and LOST)
+   * - APB transfer set up in the first ``pclk`` cycle after ``presetn`` rises
+     - Held for two access cycles, then completes on the reset values.
+     - ``apb_reset`` (write set up in that cycle, read back, and a read held
+       across ``presetn``)
+   * - Valid beat in the first cycle after ``presetn`` rises
+     - Taken as the next beat of the running stream, since ``presetn`` does
+       not reach the sample side.
+     - ``apb_reset`` (a beat in that cycle at each of five ``presetn``
+       pulses, every decision checked)
+   * - APB transfer set up in the first ``pclk`` cycle after ``rst_n`` rises
+     - Completes without wait cycles on the values kept through the reset. A
+       COMMIT is accepted and applies from block 0.
+     - ``core_reset`` (read of CTRL, and a COMMIT, set up in that cycle)
+   * - Valid beat in the first cycle after ``rst_n`` rises
+     - Dropped, since the core is unconfigured until a commit lands.
+     - ``core_reset``
+   * - Commit request still raised when ``rst_n`` ends
+     - Served as a new request. The core loads the held set and applies it
+       from block 0.
+     - ``core_reset``, ``block_numbers``
+   * - ``presetn`` while the core captures the held set, loads it or waits
+       for the named block
+     - The core finishes the load and the switch with the held set, which has
+       no reset, and raises no acknowledge.
+     - ``apb_reset``
+   * - COMMIT after ``presetn`` while the switch of an earlier commit still
+       waits for its block
+     - Accepted. The core serves it after the earlier switch, so each switch
+       keeps its own set and block.
+     - ``apb_reset``
+   * - ``rst_n`` while decisions leave
+     - ``decision_valid`` and ``decision_data`` are 0 from the third edge that
+       samples ``rst_n`` low. Beats before that edge are decisions of the
+       stream in progress.
+     - ``core_reset`` (two resets in the middle of a block's beats)
+   * - First COMMIT after a core reset, with ENABLE set and any SWITCH_BLOCK
+     - Switches at once and applies from block 0, without LATE.
+     - ``core_reset``, ``slots``
+   * - COMMIT after ``presetn`` alone while the stream runs
+     - Switches at SWITCH_BLOCK by the modulo rule, whatever ENABLE holds.
+     - ``apb_reset``
+   * - SWITCH_BLOCK named across the wrap of the block number
+     - Compared modulo 65536, so a block up to 32767 ahead is taken as ahead.
+     - ``block_numbers``, ``dfse_wrap_tb``
 
 Tile ports
 ----------
 
-Every tile port is registered inside the tile. E is ``ENGINES_PER_TILE``.
+Every tile port is registered inside the tile. Inputs are taken into flops at
+the port, and outputs are driven from flops.
 
 =====================  ===  =====  =====  ===========================================
 Port                   Dir  Width  Edge   Function
@@ -211,9 +380,9 @@ Port                   Dir  Width  Edge   Function
 clk                    in   1      west   core clock
 rst_n                  in   1      west   synchronized core reset, active low
 scan_en                in   1      west   scan shift enable, test enable of the gates
-test_mode              in   1      west   test mode
-scan_in, scan_out      in,  4      west   scan chains
-                       out
+test_mode              in   1      west   bypasses the reset port register
+scan_in, scan_out      in,  4      west   scan chains, stitched by the flow (0 in
+                       out                the RTL)
 coef_valid             in   1      west   load coef_data into slot coef_slot
 coef_slot              in   1      west   coefficient slot to load
 coef_data              in   112    west   byte 0 p, bytes 1 to 9 h1 to h9, bytes
@@ -222,15 +391,16 @@ dispatch_valid         in   1      north  a block is dispatched
 dispatch_engine        in   4      north  engine of the block
 dispatch_sample_slot   in   1      north  sample slot of the block
 dispatch_coef_slot     in   1      north  coefficient slot of the block
-dispatch_first         in   1      north  first block after the stream starts:
-                                          warm-up words are zeros and beat 0 is
-                                          already written
+dispatch_first         in   1      north  first block after the stream starts, whose
+                                          warm-up words are zeros and whose beat 0
+                                          is already written
 dispatch_beat          in   1      north  one more beat of the newest dispatched
                                           block has been written
 rd_valid               out  1      north  sample read request
 rd_bank                out  2      north  bank of the request
-rd_addr                out  8      north  address of the request
-rd_data                in   112    north  read data
+rd_addr                out  8      north  address of the request, 9(2e + s) + slot
+                                          index
+rd_data                in   112    north  read data, bits 111:0 of the bank word
 rd_data_valid          in   1      north  the request of the previous cycle was
                                           served
 wr_valid               out  1      north  decision word
@@ -238,12 +408,13 @@ wr_odd                 out  1      north  0 buffer 2p, 1 buffer 2p+1
 wr_addr                out  7      north  16e + 8s + slot index, within the tile's
                                           half (s the engine's decision slot)
 wr_data                out  64     north  decision word
-wr_last                out  1      north  last word of the block
+wr_last                out  1      north  last word of the block (word 15)
 wr_ready               in   1      north  the top's write queue has room
 wr_free                in   1      north  the drain has finished an engine's oldest
                                           block
 wr_free_engine         in   4      north  engine whose decision slot is free
-status_sample_busy     out  2E     north  bit 2e+s: sample slot s of engine e busy
+status_sample_busy     out  2E     north  bit 2e+s set while sample slot s of engine
+                                          e is busy
 status_coef_busy       out  2      north  coefficient slot in use by a running or
                                           queued block
 =====================  ===  =====  =====  ===========================================
@@ -251,48 +422,60 @@ status_coef_busy       out  2      north  coefficient slot in use by a running o
 Tile interface timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Times are in cycles of ``clk`` at the tile's ports.
+Times are in cycles at the tile's ports.
+
+Reset
+   ``rst_n`` comes from the top's synchronizer and passes one more flop in the
+   tile, so the tile's logic is reset one edge after the top's. In
+   ``test_mode`` the port acts directly.
 
 Dispatch
    ``dispatch_engine``, ``dispatch_sample_slot``, ``dispatch_coef_slot`` and
-   ``dispatch_first`` are common to all tiles, and ``dispatch_valid`` and
-   ``dispatch_beat`` are sent to each tile alone. ``dispatch_valid`` is a
-   one-cycle pulse, sent after the block's warm-up words have been written. It sets the block's beat count to 1, or to 2 with
-   ``dispatch_first``. Each ``dispatch_beat`` pulse adds 1 to the beat count of
-   the tile's newest dispatched block, after that beat's words have been
-   written. Stream word w of the block may be read once the beat count is at
-   least 1 for w = 0 to 2, 2 + i for w = 3 + 4i + q, and 10 for w = 35. A
-   dispatch and a beat pulse never come in the same cycle.
+   ``dispatch_first`` are common to all tiles and hold from one dispatch to the
+   next, and ``dispatch_valid`` and ``dispatch_beat`` are sent to each tile
+   alone. ``dispatch_valid`` is a one-cycle pulse, sent after the block's
+   warm-up words have been written. It sets the block's beat count to 1, or to
+   2 with ``dispatch_first``. Each ``dispatch_beat`` pulse adds 1 to the beat
+   count of the tile's newest dispatched block, after that beat's words have
+   been written. Stream word w of the block may be read once the beat count is
+   at least 1 for w = 0 to 2, 2 + i for w = 3 + 4i + q, and 10 for w = 35. The
+   top never sends a dispatch and a beat pulse to one tile in the same cycle.
+   If it did, the tile would drop the beat.
 
 Sample read
    A request at the ports in cycle c is answered in cycle c+1 with
    ``rd_data_valid`` and ``rd_data``. If ``rd_data_valid`` is low, the request
-   was refused because the feeder wrote the bank in cycle c, and the tile must
-   repeat it. The tile sends at most one request per cycle.
+   was refused because the feeder wrote that bank in cycle c, and the tile
+   sends it again later. The tile sends at most one request a cycle and never
+   a second request for a word whose answer is still due.
 
 Decision write
    A word is transferred in each cycle in which ``wr_valid`` is high.
    ``wr_ready`` comes from a flop of the top. The tile may present a word in
-   cycle c+2 only if ``wr_ready`` was high in cycle c. The top's write queue for
-   each tile holds four words and absorbs the words in flight when it lowers
-   ``wr_ready``. Words of one tile are written in the order sent. When the word
-   with ``wr_last`` has been written, the block is complete.
+   cycle c+2 only if ``wr_ready`` was high in cycle c, one word for each such
+   cycle. The top's write queue for each tile holds four words and takes the
+   words in flight when it lowers ``wr_ready``. Words of one tile are written
+   in the order sent. When the word with ``wr_last`` has been written, the
+   block is complete.
 
 Decision slot release
-   ``wr_free`` is a one-cycle pulse after the drain has read the last beat of
-   the engine's oldest undrained block, and frees that block's decision slot.
-   An engine fills its two slots alternately and never writes a word into a
-   slot that has not been freed.
+   ``wr_free`` is a one-cycle pulse in the cycle after the drain's read of the
+   last beat of the engine's oldest undrained block, and frees that block's
+   decision slot. An engine fills its two slots alternately and never writes a
+   word into a slot that has not been freed. Lost blocks take no slot and give
+   no ``wr_free``.
 
 Coefficients
-   ``coef_valid`` is a one-cycle pulse. The slot's derived constants are ready
-   at most four cycles after it. The core never loads a slot that a running or
-   queued block uses, as ``status_coef_busy`` shows.
+   ``coef_valid`` is a one-cycle pulse, with ``coef_slot`` and ``coef_data``
+   valid in the same cycle. The slot's derived constants are ready from the
+   second cycle after it. The core never loads a slot that a running or queued
+   block uses, as ``status_coef_busy`` shows.
 
 Status
-   ``status_sample_busy`` bit 2e+s is set from the dispatch into slot s of
-   engine e until the engine has received the slot's last sample word.
-   ``status_coef_busy`` bit c is set while a running or queued block uses
-   coefficient slot c. Both are registered, so the top sees them two cycles
-   late. A late view only delays a dispatch decision or a load in the safe
-   direction.
+   ``status_sample_busy`` bit 2e+s rises two cycles after the
+   ``dispatch_valid`` that fills slot s of engine e, and falls two cycles after
+   the ``rd_data_valid`` that delivers the slot's last word (w = 35).
+   ``status_coef_busy`` bit c rises two cycles after a dispatch that names slot
+   c and stays set while a running or queued block uses that slot. The top
+   judges both late and only in the safe direction, so a late view can delay a
+   load or lose a block but never overwrite a slot in use.
