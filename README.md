@@ -79,9 +79,12 @@ Closed:
   after the freeze (d265233, c6877ff, bf2fa5d). The top's registers that hold
   between loads sit behind clock gates with `scan_en` as the test enable, and
   the tile's netlist is unchanged by them.
-- Self-checking bench from the specification (11 runs), a unit bench through
-  the wrap of the block number, mutants and coverage, passing at bf2fa5d
-  (bench 15 of 15, mutants and coverage pass).
+- Self-checking bench from the specification (11 runs), unit benches of the
+  commit through the wrap of the block number, the register block and the
+  top's decision write queues, mutants and coverage, passing at 0c38661
+  (bench 15 of 15, mutants 29 of 30 and 19 of 20, coverage 99.9% of lines and
+  99.0% of branches). The interface (doc/interface.rst) names the run or unit
+  bench that checks each case where two requests meet.
 - Constraints by mode (func, shift) at both levels.
 - The tile's outline derived from the frozen RTL at 58% starting utilization,
   and the tile built from its committed stages, ECO included, to GDS and its
@@ -132,7 +135,7 @@ The test command is
 
     make ci
 
-It runs the model tests, the unit bench, the bench, mutants and coverage of
+It runs the model tests, the unit benches, the bench, mutants and coverage of
 both levels, the tile's flow through scan stitching, the early sign-off checks
 of both levels and the floorplan and chain check, and ends with a line
 `N passed, N failed`. CI runs `.ci/run` from a clean clone, which installs what
@@ -146,7 +149,7 @@ the threads of each of its two lanes.
 | `make top-gds` | the top to GDS, after the tile |
 | `make tile-stitch` | the tile through scan stitching, as CI runs it |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases (`--check` compares) |
-| `tests/unit/run.sh` | the unit bench of the feeder and the commit through the wrap of the block number |
+| `tests/unit/run.sh` | the unit benches: the feeder and the commit through the wrap of the block number, the register block at the edges of its handshakes, and the top's decision write queues |
 | `signoff run signoff/dfse.toml --only design,bench --out build/signoff/dfse` | the bench at the top, and the tile where it stands |
 
 The tools needed are the installed `signoff` command (the project's sign-off,
@@ -165,7 +168,7 @@ when its inputs' content changes.
 | sim/ | simulation models of the SRAMs (overwriting) and of the clock gate cell |
 | model/ | Python reference model and the vector generator |
 | tb/ | self-checking top-level testbench |
-| tests/ | model tests, generated vectors (tests/cases), the unit bench, the four-state benches and planted faults |
+| tests/ | model tests, generated vectors (tests/cases), the unit benches, the four-state benches and planted faults |
 | constraints/ | SDC of both levels in the modes func and shift |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
 | scripts/ | CI and sign-off drivers, the floorplan check and the own checks |
