@@ -457,3 +457,51 @@ What these trials settle, and what they leave open:
   the gated branches' depth must match the ungated flops on each tap.
 - No top was routed at the new outline, and the last routed top (run 28, on the
   179.28 um tile) keeps the top's sign-off record.
+
+Seventh pass: clock gates on taps of their own (runs 38 and 39, trials)
+-----------------------------------------------------------------------
+
+Run 36 left the gated flops a gate and a subtree after the ungated flops on the
+same tap: at the clock tree stage the hold report ran from
+``u_drain.stage_beat_pair[0]_reg`` at 574.6 ps to the gated
+``drain_slot[13]_reg`` at 1,013.3 ps, and the clock tree's latency spread over
+783 ps at SS. The clock script now hangs every gate on ``clk`` that does not
+write one SRAM group on a gate tap of its column, a fifth buffer on the trunk's
+pair net. The gates are fixed before the tree builder runs, so that it does not
+clone them (a clone moved to a far cluster had left the feeder's gate enable on
+a 633 ps slew in run 36). A gate tap counts as its latest gate for the padding
+of the trees, and every earlier gate is then padded at its clock pin until its
+flops meet the mean of the trees.
+
+Run 38 tried the script on run 36's placement and views. Every tree came to
+about 1,222 ps at SS, the gated flops' means to 1,193.3 to 1,231.6 ps and the
+578 port register clock pins to 1,194.6 to 1,231.3 ps. Setup was repaired to
+-95.0 ps at ``sample_valid`` into a word gate of the sample input (review
+finding C3), but hold at FF could not be repaired: the repair stopped at its
+buffer limit (RSZ-0060) after 14,174 buffers with -113.3 ps left at the banks'
+write data pins. That netlist's copies of the beat sat behind one gate for 448
+flops in each column, which writes four banks and so hung on a gate tap, padded
+at SS apart from the SRAM trees.
+
+Run 39 ran from synthesis on the current RTL, where each gate of the copies
+writes one SRAM group and joins its tree, with the tile's views from its
+final database of run 33 (insertion 276.1 to 354.0 ps). It used the script
+of 200303c without the checks of review findings G7 and G8::
+
+    trunk latency at the taps of the four columns 407.5 407.0 406.5 405.9 ps
+    before padding: taps 690.6 to 734.5, SRAM nets 881.8 to 936.1,
+                    tiles 837.6 to 839.3, gate taps 780.3 to 1,081.5 ps
+    after padding:  1,056.4 to 1,085.0 ps
+    61 of 70 clock gates padded to 1068.5 ps, their flops' means now 1033.7 to 1084.5 ps
+    0 port registers trimmed, 578 port register clock pins from 1052.2 to 1074.8 ps
+
+The latest gate was a decision write queue entry of 73 flops (1,084.5 ps), so
+one gate set the padding of the whole top (review finding G2). The clock tree
+stage ended at -94.5 ps setup (TNS -2.33 ns) and +6.5 ps hold, after 6,261
+hold buffers, against -154.0 ps and -202.1 ps in run 36. The worst setup
+paths are now the bank read into the tiles, where the SRAM clock came 36 ps
+after the mean and the read data reached ``g_tile[3].u_tile/rd_data[109]``
+over a wire estimated at 232 ps with 701 ps of slew; ``sample_valid`` into the
+word gates (-49.8 ps); and the feeder's ``running`` into the banks' write
+address (-41.7 ps).
+

@@ -77,6 +77,13 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
                   c6877ff) on run 35's script
 36     dfse       global route before repair       groute   -322.7     -32,076  -188.3  0          --     --
                   (stopped in the repair)
+37     dfse_tile  ECO with the clock pin repair    eco      +11.4      0        +5.1    0          0      11,431 (66%)
+                  from run 33's route
+38     dfse       trial: gate taps, on run 36's    cts (7)  -95.0      --       -113.3  --         --     --
+                  placement and views
+39     dfse       gate taps, from synthesis on     cts      -94.5      -2,332   +6.5    --         --     199,896 (49%)
+                  bf2fa5d, run 33's tile views
+39     dfse       global route before repair       groute   -235.1     -23,224  -20.8   0          --     --
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -93,11 +100,19 @@ Runs 24 and 25 replace it (``dfse_tile_eco.rst``), at 4762eaf.
 63 violations and was stopped (``dfse_route.rst``, third pass).
 (6) At the end of the stage's first setup repair, 14 endpoints failing at the
 feeder's clock gate enables, before its hold repair (991 buffers).
+(7) The hold repair stopped at its buffer limit (RSZ-0060) after 14,174
+buffers, at the banks' write data pins; setup at the end of the first setup
+repair.
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
 run 36 at bf2fa5d's script on the RTL of 28ec0e9 (``dfse_route.rst``, sixth
 pass).
+Run 37 is the tile's ECO stage again at fd52493, with the repair of clock pin
+slews, and its final, views and GDS (``dfse_tile_rebuild.rst``). Run 38 is a
+trial of the gate taps on run 36's placement and views; run 39 runs the top
+from synthesis at 200303c's script without its G7 and G8 checks, on the tile's
+views of run 33, copied outside make (``dfse_route.rst``, seventh pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the
