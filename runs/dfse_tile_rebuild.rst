@@ -1,5 +1,5 @@
-Tile build at the 58% outline (run 33)
-======================================
+Tile build at the 58% outline (runs 33 and 37)
+==============================================
 
 The tile was built from its committed stages on the outline of 185.76 x
 92.88 um of core (``dfse_tile_outline.rst``), ECO stage included, with
@@ -45,3 +45,38 @@ in SIGNOFF FAIL on one item: 27 checks pass, with setup +11.2 ps at SS, hold
 clock pin, ``g_engine[1].u_engine.branch_metric[5]_reg/CLK``, at 74.9 ps of
 slew at TT against 60 ps. The ECO stage repairs data nets only, so that pin
 stays open on the pending list.
+
+The ECO stage now also repairs clock pins (fd52493). A register clock pin over
+50 ps of slew at SS, which keeps a margin under the specification's 60 ps at
+TT, moves from a trunk net to the nearest leaf buffer of that trunk. Run 37
+ran ``make THREADS=8 tile-views tile-gds`` again, and only the ECO stage and
+those after it were redone::
+
+    eco: clock pin g_engine[1].u_engine.branch_metric[5]_reg/CLK at 78.8 ps moved from
+      clknet_2_1_0_g_engine\[1\].u_engine.front_clk to clknet_leaf_7_g_engine\[1\].u_engine.front_clk,
+      4.9 um from its driver
+    eco: 1 clock pins over 50 ps, 1 moved
+    eco: 165 nets on changed cells, 0 still had wires, 0 without guides
+
+The first round routed the 165 nets with no violation after four passes of the
+router, and the second round found nothing. The stage took 4,260 s and 11.3 GB
+and ended at +11.4 ps setup and +5.1 ps hold, with 94,327 cells, 25.3% of them
+SLVT. On run 33's final database the next clock pin stood at 39.7 ps at SS.
+The views were written again, each corner in a session of its own, and then
+the GDS.
+
+The sign-off run with --record on the database of run 37
+(``dfse_tile_signoff.log``, 3,720 s and 9.0 GB on 8 threads) ends in SIGNOFF
+PASS, with 28 checks passed and six not applicable:
+
+====================  =====================================================
+Check                 Worst figure
+====================  =====================================================
+slack                 setup +11.4 ps at SS, hold +5.1 ps at FF
+clocks                clock pin slew 35.4 ps at TT (limit 60 ps), port
+                      registers within 39.3 ps of their mean at SS
+ir                    0.333% on VDD, 0.393% on VSS (share 1.0%)
+drc, lvs, routing     pass
+power                 34.65 mW
+====================  =====================================================
+

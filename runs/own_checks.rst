@@ -340,6 +340,23 @@ four_state dfse_tile        ``final.v``, ``scan_in`` unknown      PASS: 1,565 re
                                                                   no unknown
 ==========================  ====================================  ==============================================
 
+The same checks ran again on the tile of run 37, whose ECO stage moved one
+clock pin to a leaf, at 9f1d74e::
+
+    pass  slvt_share         25.35% (23909 SLVT of 94327 cells, cap 28%)
+    pass  utilization        66.3% (11375 um2 of cells and 55 um2 of taps in 17253 um2 of core ...)
+    pass  start_utilization  58.0% (10001 um2 of 85446 synthesized cells in 17253 um2 of core outside macros)
+    pass  gated_flops        5820 of 6686 flops (87.0%) behind a clock gate
+    pass  clock/clk          insertion delay 306.8 to 417.9 ps, skew 111.0 ps over all registers
+    PASS scan_shift dfse_tile: 4 chains, 6686 scan flops, every chain shifts
+    four-state: 1565 read requests and 196 decision words checked, 0 unknown
+    PASS four_state dfse_tile (RTL from rtl/)
+    four-state: 1565 read requests and 196 decision words checked, 0 unknown
+    PASS four_state dfse_tile (netlist build/dfse_tile/final.v)
+
+The first four-state run is the one that ``make signoff`` makes, on the RTL,
+and the second ran on the routed netlist of run 37 with ``--netlist``.
+
 The top's own checks did not run on this build, because no top was routed on
 the new outline. The top's synthesized netlist with its clock gates has 7,200
 flops on its three chains (3,440, 3,440 and 320 at the stitch stage of run 36).

@@ -21,10 +21,10 @@ dfse_tile,core_area_um2,17253.4
 dfse_tile,die_area_um2,17859.9
 dfse_tile,excepted_endpoints,0
 dfse_tile,exceptions,4
-dfse_tile,hold_slack_ns,0.005139
+dfse_tile,hold_slack_ns,0.005131
 dfse_tile,period_ns,1
-dfse_tile,power_mw,34.6578
-dfse_tile,setup_slack_ns,0.011207
+dfse_tile,power_mw,34.6533
+dfse_tile,setup_slack_ns,0.011397
 dfse_tile,synth_cells,85446
 dfse_tile,timed_endpoints,27026
-dfse_tile,wire_length_um,418448
+dfse_tile,wire_length_um,418441

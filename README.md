@@ -12,22 +12,28 @@ sample banks and 8 decision buffers.
 
 ![dfse_tile routed: eight engines in a 188 x 95 um tile at 58% starting utilization, scan chains and clock tree in, every net on M2 to M5](runs/dfse_tile_route.png)
 
-The tile is **not signed off**, by one clock pin. Its outline is derived from the frozen RTL at 58%
-starting utilization (187.92 x 95.04 um), and it was built from the committed
-stages, ECO included, in run 33 (runs/dfse_tile_rebuild.rst). Its sign-off run
-with --record on that database ends in SIGNOFF FAIL on one item: 27 checks pass, DRC, LVS, slack and ir among them, and the clocks check fails on one clock pin of 6,686 whose slew is 74.9 ps at TT against 60 ps, now a pending row (runs/dfse_tile_signoff.log).
+The tile is **signed off**: the sign-off command with --record gives SIGNOFF
+PASS on its database of run 37 (runs/dfse_tile_signoff.log). Its outline is
+derived from the frozen RTL at 58% starting utilization (187.92 x 95.04 um). It
+was built from the committed stages, ECO included (run 33 at 28ec0e9), and the
+ECO stage was then run again with a repair of clock pin slews, which moved the
+one register that the clock tree had left on a trunk net to a leaf (run 37 at
+fd52493, runs/dfse_tile_rebuild.rst).
 
-The top, and so the design, is **not signed off**. Its floorplan follows the new
+The top, and so the design, is **not signed off**. Its floorplan follows the
 tile (811.40 x 507.06 um, 20 um bank pin channels), its grid was designed again
-from the current it carries, and its own registers now sit behind clock gates,
-but no top has been routed on the new outline. Trials at the clock tree stage
-and on global routes (runs 34 to 36, on timing views of the tile's clock tree
-stage) miss setup by 60.8 to 168.2 ps and, with the clock gates, hold by up to
-202.1 ps (runs/dfse_route.rst, sixth pass). The last routed top, run 28 on the
+from the current it carries, and its own registers sit behind clock gates, but
+no top has been routed on this outline. The clock script now gives the clock
+gates taps of their own, which took the clock tree stage from -154.0 ps setup
+and -202.1 ps hold (run 36) to -94.5 ps and +6.5 ps (run 39). On its first
+global routes run 39 reads -235.1 ps, with no overflow, at the bank read into
+the tiles, where the SRAM clock pins of a column come up to 245 ps apart
+(runs/dfse_route.rst, seventh pass). The last routed top, run 28 on the
 earlier 179.28 um tile, keeps the top's sign-off record (runs/dfse_signoff.log):
 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps at FF), slew, the port
 registers' clock spread and the static drop (3.05%) stay open on their pending
-rows.
+rows. Release 1.0, a single `make signoff` from a clean checkout, has not been
+made.
 
 The RTL is frozen at commit 48fa2d0. Three changes followed, each with its
 reason (specification, RTL freeze): d265233 from the top's global route, c6877ff
@@ -44,36 +50,38 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.2 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 33 (28ec0e9), runs/signoff.csv |
+| Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 37 (fd52493), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; trials: -60.8 ps at the clock tree stage and -168.2 ps on global routes (run 34), -154.0 ps with the top's clock gates at the clock tree stage (run 36); last routed top -35.5 ps (run 28, earlier tile) | runs 34 to 36 (c905584 to bf2fa5d), run 28 (1943699) |
-| Hold, top | met at FF | not routed; trials: -29.8 ps on global routes (run 34), -202.1 ps with the clock gates (run 36); last routed top -94.5 ps (run 28) | same |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; trials: -94.5 ps at the clock tree stage and -235.1 ps on first global routes before repair (run 39, gate taps); last routed top -35.5 ps (run 28, earlier tile) | run 39 (script of 200303c), run 28 (1943699) |
+| Hold, top | met at FF | not routed; trials: +6.5 ps at the clock tree stage (run 39), -202.1 ps before the gate taps (run 36); last routed top -94.5 ps (run 28) | same, run 36 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
-| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,326 cells); top 3.49% (run 28) | own level figures, tile of run 33, top of run 28 |
-| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,200 flops behind 96 gates in its synthesized netlist at c6877ff, 16 gates on the copies of the beat since bf2fa5d | own level figures, tile of run 33; top synthesis |
-| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps; top trial with clock gates: port register clock pins 1,025.4 to 1,099.6 ps around a mean of 1,050.1 ps at the clock tree stage (run 36); run 28 up to 150.6 ps from the mean | own level figures on run 33; run 36 clock script; sign-off clocks check on run 28 |
-| Tile outline | about 2:1, 58% at start, 17,500 to 18,200 um2 | 187.92 x 95.04 um die (17,860 um2, 1.98:1), 58.0% at start, 66.3% after the ECO | floorplan stage and level figures, run 33 |
+| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 3.49% (run 28) | own level figures, tile of run 37, top of run 28 |
+| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,200 flops behind 96 gates in its synthesized netlist at c6877ff, 16 gates on the copies of the beat since bf2fa5d | own level figures, tile of run 37; top synthesis |
+| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top trial: port register clock pins 1,052.2 to 1,074.8 ps at the clock tree stage (run 39); run 28 up to 150.6 ps from the mean | own level figures and sign-off clocks check on run 37; run 39 clock script; sign-off clocks check on run 28 |
+| Tile outline | about 2:1, 58% at start, 17,500 to 18,200 um2 | 187.92 x 95.04 um die (17,860 um2, 1.98:1), 58.0% at start, 66.3% after the ECO | floorplan stage of run 33, level figures on run 37 |
 | Top outline | at most 445,000 um2, about 1.5:1, channels <= 10 um | 811.40 x 507.06 um (411,430 um2, 1.6:1, the reason in the specification), 9.9 um channels between tiles | floorplan stage of runs 34 to 36 |
-| Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (run 33) | route stage |
+| Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37) | route and ECO stages |
 | Pins | samples and decisions north in bit order, the rest west | floorplan check passes on the tile of run 33 | CI floorplan check |
-| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.33% on VDD and 0.39% on VSS; top 3.05% on VDD (run 28, earlier grid); the new top grid reads 0.65% in OpenROAD's analysis on the current floorplan, not yet in the sign-off | tile sign-off run on run 33; runs/dfse_signoff.log; runs/dfse_grid.rst (79cf049) |
-| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 3 chains of its own (3,440, 3,440 and 320 flops, all 7,200 with the clock gates) and the 32 tile chains | own scan shift on run 33; stitch stage of run 36 |
-| Planned size | about 790,000 placed cells, corrected from 240,000 (specification, Size and area) | tile 94,326 placed cells, eight tiles and about 55,000 of the top's own | run 33 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL, 27 checks pass and clocks fails on one clock pin slew (74.9 ps at TT, limit 60 ps), now on the pending list; top: last whole run on run 28, SIGNOFF FAIL with ir, slack, clocks and electrical open | runs/dfse_tile_signoff.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
+| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.333% on VDD and 0.393% on VSS; top 3.05% on VDD (run 28, earlier grid); the new top grid reads 0.65% in OpenROAD's analysis on the current floorplan, not yet in the sign-off | tile sign-off run on run 37; runs/dfse_signoff.log; runs/dfse_grid.rst (79cf049) |
+| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 3 chains of its own (3,440, 3,440 and 320 flops, all 7,200 with the clock gates) and the 32 tile chains | own scan shift on run 37; stitch stage of run 36 |
+| Planned size | about 790,000 placed cells, corrected from 240,000 (specification, Size and area) | tile 94,327 placed cells, eight tiles and about 55,000 of the top's own | run 37 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 37); top: last whole run on run 28, SIGNOFF FAIL with ir, slack, clocks and electrical open | runs/dfse_tile_signoff.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
 
 ## Status
 
-Figures here come from the commits named. The tile's build is run 33 at
-28ec0e9, and the records since then change only the top's scripts, the
-records and the documents.
+Figures here come from the commits named. The tile's sign-off build is run 37
+at fd52493 (its stages up to routing are those of run 33 at 28ec0e9). The
+commits since then change the top's clock script, the views, the documents,
+the benches and the records.
 
 Closed:
-- Specification, interface and design review (doc/), with findings R1 to R19
-  and the latency note from the reviews of the plan, C1 to C8 from a review of
-  the top's clock gates and clock script, and P1 to P6 from a review of the
-  top's grid, each with its fix and cover or marked open.
+- Specification, interface, integration notes and design review (doc/), with
+  findings R1 to R19 and the latency note from the reviews of the plan, C1 to
+  C8 from a review of the top's clock gates and clock script, P1 to P6 from a
+  review of the top's grid and G1 to G8 from a review of the gate taps, each
+  with its fix and cover or marked open.
 - Python reference model and generated vectors, with their tests.
 - RTL of both levels at full size, E = 8, frozen at 48fa2d0, with three changes
   after the freeze (d265233, c6877ff, bf2fa5d). The top's registers that hold
@@ -86,39 +94,39 @@ Closed:
   99.0% of branches). The interface (doc/interface.rst) names the run or unit
   bench that checks each case where two requests meet.
 - Constraints by mode (func, shift) at both levels.
-- The tile's outline derived from the frozen RTL at 58% starting utilization,
-  and the tile built from its committed stages, ECO included, to GDS and its
-  views (run 33, runs/dfse_tile_rebuild.rst), with its sign-off run, which
-  fails on one clock pin slew only (pending row dfse_tile:clocks)
-  (runs/dfse_tile_signoff.log), and its own checks (runs/own_checks.rst).
+- The tile: outline derived from the frozen RTL at 58% starting utilization,
+  built from its committed stages, ECO included, to GDS and its views (runs 33
+  and 37, runs/dfse_tile_rebuild.rst), SIGNOFF PASS with --record
+  (runs/dfse_tile_signoff.log), and its own checks passing on the same
+  database (runs/own_checks.rst).
 - The planned size corrected to the frozen design's 790,000 placed cells, with
   its reason (specification, Size and area).
 - The top's floorplan on the new tile, with bank pin channels sized from their
   pins and write trunk (runs/dfse_floorplan.rst), and its grid designed from
   the current it carries (runs/dfse_grid.rst).
 - Own checks in scripts/: scan shift simulation, four-state reset simulation,
-  level figures (now with starting utilization and gated flops) and flat timing.
-  Each was seen to fail on a bad input (runs/own_checks.rst).
+  level figures, flat timing, and the checks of the top's hand-off views (its
+  Liberty models against its own timing at the ports, and its abstract read as
+  a file). Each was seen to fail on a bad input (runs/own_checks.rst).
 
 Open (signoff/pending lists the sign-off items with their figures):
-- No top is routed on the current outline. The last routed top (run 28, on the
-  179.28 um tile) missed setup by 35.5 ps and hold at FF by 94.5 ps, with 725
-  slew misses, port register clock spread of 150.6 ps and a static drop of
-  3.05%.
-- Trials on the current outline (runs 34 to 36, runs/dfse_route.rst, sixth
-  pass) show where the top loses time: single wires of 200 to 300 um that the
-  global router leaves on M2 and M3 (the drain's control into the decision
-  registers, the bank read into the tiles), SRAM trees whose long leaf wires
-  reach the banks 73 ps after their write registers at FF, and, with the
-  clock gates, gate enables that miss setup by up to 154.0 ps (review finding
-  C3) and hold between ungated and gated flops of up to 202.1 ps (C4). The
-  flow now buffers nets over 120 um and repairs slews 20% under the limits;
-  its effect on a routed top is not measured.
-- SRAM group trees, each SRAM with the registers that write it (run 35),
-  remove the FF skew but are the slowest trees, so every tree is padded to
-  about 1,025 ps, and the bank read into the tiles got worse (-110.3 ps at the
-  clock tree stage). The top's insertion delay is not yet cut to what the
-  tiles' 298 to 411 ps forces.
+- No top is routed on the current outline, so the design is not signed off.
+  The last routed top (run 28, on the 179.28 um tile) missed setup by 35.5 ps
+  and hold at FF by 94.5 ps, with 725 slew misses, port register clock spread
+  of 150.6 ps and a static drop of 3.05%.
+- The top's clock structure (runs/dfse_route.rst, sixth and seventh passes).
+  Gate taps (run 39) balance gated and ungated flops and bring hold to +6.5 ps
+  at the clock tree stage, but one gate sets the padding of every tree (about
+  1,068 ps at SS, review finding G2), and the SRAM clock pins of a column come
+  up to 245 ps apart on global routes, at the foot of their groups' trees. The
+  bank read into the tiles (-235.1 ps on run 39's first global routes, before
+  repair), `sample_valid` into the word gates (-49.8 ps at the clock tree
+  stage, C3) and the feeder's `running` into the banks' write address are the
+  worst paths. The top's insertion is not yet cut to what the tiles' 276 to
+  354 ps forces.
+- The global route stage's electrical repair on the top was stopped before it
+  ended in runs 35, 36 and 39 (run 39 after 76 minutes in its first pass), so
+  no top trial has a repaired global route on this outline.
 - The new grid reads 0.65% in OpenROAD's analysis with the tiles' current drawn
   at the middle of their pins, as the sign-off's run did, and 0.21% with the
   current spread. It has not been through the sign-off's ir check, and review
@@ -126,8 +134,10 @@ Open (signoff/pending lists the sign-off items with their figures):
   where it enters.
 - Flat timing, the top's scan shift and four-state runs and its level figures
   need a routed top on the current outline.
-- `make views` writes the top's hand-off views, but not yet from a routed top.
-  The integration notes and the release are not started.
+- `make views` builds both levels' hand-off views, but the top's set and its
+  two checks have run only on a trial top at the clock tree stage.
+- Release 1.0 (one `make signoff` from a clean checkout, runs/release_1_0.rst)
+  is not made.
 
 ## Use
 
