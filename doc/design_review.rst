@@ -308,8 +308,9 @@ specification and the test or run that covers it. Bench runs are named by their
      - Same review. The M9 supply pins go from a 21.6 um to a 5.4 um pitch,
        about 150 pairs, which the integration notes must give.
      - low
-     - None yet.
-     - Open.
+     - The integration notes (Power) give the M9 supply pins, their width and
+       pitch, from the grid script.
+     - The pin count on a built top's abstract (open, no top is routed).
    * - G1
      - Review of the gate taps. A gate's clock pin now arrives ahead of its
        flops' mean by the gate and its subtree, while the registers that drive

@@ -9,10 +9,10 @@ stand in four columns below a band of 32 sample banks and 8 decision buffers.
 The tile is handed over with the top because the top's netlist instantiates
 it, so its views are needed to read the top.
 
-Neither macro is signed off. The tile was built to GDS and views in run 33,
-and its sign-off run fails on the slew of one clock pin. No top has been
-routed on the current outline. Where a figure of the top is needed, this
-chapter gives the trials on the current outline (runs 34 to 36) or the last
+The tile is signed off: its database of run 37 gives SIGNOFF PASS, and its
+views come from that database. The top is not signed off, because no top has
+been routed on the current outline. Where a figure of the top is needed, this
+chapter gives the trials on the current outline (runs 34 to 39) or the last
 routed top (run 28, on the earlier 179.28 um tile), and says which. Run
 numbers are those of the run table in runs/, whose records hold the tools'
 own lines. A figure that no run has made is marked not measured.
@@ -285,8 +285,8 @@ Measured at the ports
 =========  ======================================================  ===============
 Level      Result                                                  Run
 =========  ======================================================  ===============
-dfse_tile  sign-off slack check passes all 30 items, port          33, sign-off
-           budgets included, in both modes (setup +11.2 ps at
+dfse_tile  sign-off slack check passes all 30 items, port          37, sign-off
+           budgets included, in both modes (setup +11.4 ps at
            SS, hold +5.1 ps at FF)
 dfse       not measured on the current outline                     \--
 dfse       ``decision_data[6]`` misses its output budget by        28, sign-off
@@ -325,7 +325,7 @@ been routed on the current outline.
      - clk
      - SS, routed and extracted
      - 306.8 to 417.9, skew 111.0
-     - 33, level figures
+     - 37, level figures
    * - dfse_tile
      - clk
      - TT, FF
@@ -441,7 +441,7 @@ clocked. Chains 0 to 33 shift on ``clk`` and chain 34 on ``pclk``.
 ==========================================================  ===========  ============
 Scan shift simulation                                       Result       Run
 ==========================================================  ===========  ============
-dfse_tile, routed netlist, 4 chains, 6,686 flops            every chain  33
+dfse_tile, routed netlist, 4 chains, 6,686 flops            every chain  37
                                                             shifts
 dfse, routed netlist with the tile's, 35 chains, 60,688     every chain  28 (earlier
 flops                                                       shifts       tile)
@@ -490,9 +490,9 @@ them.
      - Run
    * - dfse_tile
      - 1.0%
-     - 0.39% on the worse net
+     - 0.393% on the worse net
      - sign-off ir check
-     - 33, sign-off
+     - 37, sign-off
    * - dfse
      - 2.0%
      - not measured on the current outline
@@ -522,7 +522,7 @@ cycle. The run has no cell delays, so glitch power is left out.
 =========  ==================================================  ==============
 Level      Power                                               Run
 =========  ==================================================  ==============
-dfse_tile  34.66 mW                                            33, sign-off
+dfse_tile  34.65 mW                                            37, sign-off
 dfse       not measured on the current build                   \--
 dfse       626.6 mW, with each tile at 35.27 mW of its own     28, sign-off
            run and each SRAM at its fixed 5 or 3 mW
@@ -569,7 +569,7 @@ SPEFs of all corners hold the same parasitics. SS is 0.63 V and 100 C.
 The tile's LEF, netlist, Liberty and SPEF land in build/dfse_tile/views/. The
 TT model exists because the top's sign-off times the tile at TT as well.
 ``make tile-gds tile-views`` builds the tile through its ECO stage to GDS and
-writes its views. The current set is that of run 33. ``make top-gds`` builds
+writes its views. The current set is that of run 37. ``make top-gds`` builds
 the top to GDS after the tile, and ``make views`` writes the top's set to
 build/dfse/views/. ``make signoff`` rebuilds both levels from a clean checkout
 and runs the sign-off on each.
@@ -610,14 +610,15 @@ Each of these stands on the sign-off's pending list with its figure.
      - Figure
      - Run
    * - ``top_route``
-     - no top routed on the 811.40 x 507.06 um die. Trials miss setup by
-       60.8 to 168.2 ps and hold by up to 202.1 ps
-     - 34 to 36
+     - no top routed on the 811.40 x 507.06 um die. With the gate taps the
+       clock tree stage reads -94.5 ps setup and +6.5 ps hold, and the first
+       global routes -235.1 ps before repair
+     - 39
    * - ``top_clock_tree``
-     - SRAM trees reach the banks up to 73 ps after their write registers at
-       FF. With the clock gates the port register clock pins spread from
-       1,025.4 to 1,099.6 ps
-     - 34, 36
+     - one gate sets the padding of every tree (about 1,068 ps at SS), and
+       the SRAM clock pins of a column come up to 245 ps apart on global
+       routes
+     - 39
    * - ``flat_timing``
      - all 64 engine loops +17.3 to +109.5 ps, flat setup -50.5 ps at SS and
        hold -94.5 ps at FF
@@ -634,12 +635,8 @@ Each of these stands on the sign-off's pending list with its figure.
    * - ``dfse:ir``
      - 3.05% on VDD and 2.81% on VSS against 2.0%
      - 28
-   * - ``dfse_tile:clocks``
-     - one clock pin of 6,686 at 74.9 ps of slew at TT (limit 60 ps)
-     - 33
 
-The ECO stage now moves such a clock pin to the nearest leaf buffer of its
-trunk (fd52493), but no build has run it. The new top grid has not been
+The new top grid has not been
 through the sign-off's ir check, and review finding P1 asks for a tile
 abstract whose pins make the analysis draw the current where it enters. Flat
 timing, the top's scan shift and four-state runs, its level figures and its
@@ -654,8 +651,16 @@ Not checked
 - The top's pin positions on the current outline were not checked. They
   follow from its pin script, and CI's floorplan check, which checks pin sides and
   bit order, runs on the tile only.
-- The tile's views of run 33 have not been read by a top. Runs 34 to 36 read
-  views written from the tile's clock tree stage.
+- The tile's views of run 37 have not been read by a top. Run 39 read those
+  of run 33, which differ by one clock pin's connection, and runs 34 to 36
+  read views written from the tile's clock tree stage.
+- The top's Liberty models are written without the derate, as
+  ``write_timing_model`` sets it aside, while the sign-off times the top with
+  5% (10% on the SRAMs). On a trial top at the clock tree stage the models
+  were optimistic against that timing by 53.6 ps of sample setup and 61.1 ps
+  of sample hold at SS, and a clock-to-output in them leaves out the last
+  wire's resistance (9.3 ps on ``decision_data[120]``). The chip's timing
+  must add that margin or derate the models (runs/own_checks.rst).
 - A capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is timed by
   neither mode, and the switching of ``scan_en`` and ``test_mode`` is not
   timed, since both are constant in each mode.
