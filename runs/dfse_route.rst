@@ -505,3 +505,46 @@ over a wire estimated at 232 ps with 701 ps of slew; ``sample_valid`` into the
 word gates (-49.8 ps); and the feeder's ``running`` into the banks' write
 address (-41.7 ps).
 
+Run 39's first global routes, with no overflow, read -235.1 ps setup and
+-20.8 ps hold before repair (TNS -23.2 ns). The worst paths were the bank read
+into ``g_tile[2]``, the read address of a decision buffer (-168.9 ps) and
+``decision_data[7]`` (-129.6 ps). The segment report shows the cause of the
+first two: the SRAM clock pins of column 3 came from 1,036.4 to 1,281.6 ps,
+those of the SRAM groups at the foot of their groups' trees, 130 to 200 ps
+after each group's root, and the decision buffers, which sit on their own
+leaves, early. The electrical repair that follows on global routes was still
+in its first pass after 76 minutes and was stopped.
+
+Run 40 gave every SRAM pin of a group a buffer of its own on its group's
+root net, and then padded every SRAM pin that came before the mean of the
+trees. The buffers were placed at the pins, over the macros, and the
+legalizer moved them into free rows, so the SRAM pins spread from 939 to
+1,214 ps and the clock tree stage ended at -122.7 ps. Run 41 placed those
+buffers 3 um outside the nearest edge of the macro, beyond its halo::
+
+    clock: 16 SRAM clock pins moved to the roots of their groups' trees
+    clock: 20 of 40 SRAM clock pins padded, now 1043.7 to 1122.2 ps
+
+Its clock tree stage ended at -86.1 ps setup and -5.9 ps hold (the feeder's
+``running`` into the drain's ``beat_addr``), and its first global routes at
+-193.5 ps and -17.7 ps, with no overflow. The SRAM pins of column 3 now lie
+from 1,010.5 to 1,058.5 ps on global routes, against 1,036.4 to 1,281.6 ps in
+run 39:
+
+=================================  ===========  ===========
+Global routes, before repair       Run 39       Run 41
+=================================  ===========  ===========
+Setup WNS, ps                      -235.1       -193.5
+Setup TNS, ns                      -23.2        -23.4
+Hold WNS, ps                       -20.8        -17.7
+Column 3 SRAM clock pins, ps       1,036-1,282  1,011-1,059
+=================================  ===========  ===========
+
+The worst paths are still the bank read into the tiles, now from the
+``read_bank`` registers, whose select fans out to the read multiplexers, as
+well as from the SRAMs. They lose their time in small gates driving long
+wires: on the worst, an OA21x2 drives 45.9 fF at 180 ps of slew, and the next
+gate takes 304 ps. Such nets are what the electrical repair on global routes
+is for, and that repair has not ended in any trial at this outline. Not run: the repair's result,
+detailed routing, extraction and the sign-off of a top on this outline.
+

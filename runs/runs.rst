@@ -84,6 +84,11 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 39     dfse       gate taps, from synthesis on     cts      -94.5      -2,332   +6.5    --         --     199,896 (49%)
                   bf2fa5d, run 33's tile views
 39     dfse       global route before repair       groute   -235.1     -23,224  -20.8   0          --     --
+40     dfse       SRAM pins on their groups'       cts      -122.7     -4,715   -5.9    --         --     --
+                  roots, padded at the pins
+41     dfse       run 40 with the SRAM pins'       cts      -86.1      -2,279   -5.9    --         --     202,077 (49%)
+                  buffers beside the macros
+41     dfse       global route before repair       groute   -193.5     -23,365  -17.7   0          --     --
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -113,6 +118,10 @@ slews, and its final, views and GDS (``dfse_tile_rebuild.rst``). Run 38 is a
 trial of the gate taps on run 36's placement and views; run 39 runs the top
 from synthesis at 200303c's script without its G7 and G8 checks, on the tile's
 views of run 33, copied outside make (``dfse_route.rst``, seventh pass).
+Runs 40 and 41 start from run 39's placement with the SRAM pins moved to the
+roots of their groups' trees and padded at the pins, run 41 with the buffers
+of those pins placed beside the macros (the script of the commit that records
+them).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

@@ -662,6 +662,45 @@ proc tap_latencies {} {
     return $latencies
 }
 
+# The SRAM clock pins of a group came at the foot of the group's tree, 130 to 200 ps after the
+# group's root and up to 245 ps apart within a column on global routes (run 39). Each gets a
+# buffer of its own on the group's root net, and every SRAM pin is padded to the mean below.
+# A buffer placed on a macro is moved by the legalizer to any free row, so the buffers of an SRAM
+# pin go 3 um outside the macro's nearest edge, beyond its halo.
+proc beside_macro {iterm} {
+    global scale
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    set gap [expr {round(3.0 * $scale)}]
+    set sides [list \
+        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap}] $y] \
+        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y] \
+        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap}]] \
+        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
+
+set lifted 0
+foreach net $bank_nets {
+    foreach name [tree_sinks $net] {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq $net} {
+            continue
+        }
+        set pin_net [clock_net clock_sram_pin_$lifted]
+        set buffer [odb::dbInst_create $block $leaf_master clock_sram_pin_$lifted]
+        $buffer setOrigin {*}[beside_macro $iterm]
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        incr lifted
+    }
+}
+puts "clock: $lifted SRAM clock pins moved to the roots of their groups' trees"
+
 # a BUFx4 with its short wire adds about 26 ps at SS (seen in a trial on the placed top)
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set pad_delay 26.0
@@ -708,7 +747,11 @@ puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port
 proc pad_pin {iterm count prefix} {
     global block pad_master
     set feed [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [beside_macro $iterm] x y
+    } else {
+        lassign [[$iterm getInst] getLocation] x y
+    }
     $iterm disconnect
     for {set pad 0} {$pad < $count} {incr pad} {
         set pad_net [odb::dbNet_create $block ${prefix}_${pad}_net]
@@ -760,6 +803,33 @@ if {![llength $gate_values]} {
 }
 puts [format "clock: %d of %d clock gates padded to %.1f ps, their flops' means now %.1f to %.1f ps" \
     $gates_padded $gate_index $target [tcl::mathfunc::min {*}$gate_values] [tcl::mathfunc::max {*}$gate_values]]
+
+# SRAM clock pins before the mean of the trees
+set sram_padded 0
+set sram_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "dfse_tile"} {
+        continue
+    }
+    set name [$inst getName]/$clock_port
+    set count [expr {int(round(($target - $sram_clock_lead - [get_property [sta::find_pin $name] arrival_max_rise]) / $pad_delay))}]
+    if {$count > 0} {
+        pad_pin [$inst findITerm $clock_port] $count clock_sram_trim_$sram_count
+        incr sram_padded
+    }
+    incr sram_count
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_values {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "dfse_tile"} {
+        lappend sram_values [get_property [sta::find_pin [$inst getName]/$clock_port] arrival_max_rise]
+    }
+}
+puts [format "clock: %d of %d SRAM clock pins padded, now %.1f to %.1f ps" \
+    $sram_padded $sram_count [tcl::mathfunc::min {*}$sram_values] [tcl::mathfunc::max {*}$sram_values]]
 
 # Port registers clocked well before the mean of all port registers, such as those left
 # without a clock gate among gated ones, get delay buffers ahead of their clock pins.
