@@ -25,10 +25,12 @@ tile (811.40 x 507.06 um, 20 um bank pin channels), its grid was designed again
 from the current it carries, and its own registers sit behind clock gates, but
 no top has been routed on this outline. The clock script now gives the clock
 gates taps of their own, which took the clock tree stage from -154.0 ps setup
-and -202.1 ps hold (run 36) to -94.5 ps and +6.5 ps (run 39). On its first
-global routes run 39 reads -235.1 ps, with no overflow, at the bank read into
-the tiles, where the SRAM clock pins of a column come up to 245 ps apart
-(runs/dfse_route.rst, seventh pass). The last routed top, run 28 on the
+and -202.1 ps hold (run 36) to -94.5 ps and +6.5 ps (run 39), and gives every
+SRAM clock pin its own buffer and padding, which brought the SRAM pins of a
+column from 245 ps apart to 48 ps on global routes. The latest trial, run 41,
+reads -193.5 ps setup and -17.7 ps hold on its first global routes, with no
+overflow, before the repair that follows there (runs/dfse_route.rst, seventh
+pass). The last routed top, run 28 on the
 earlier 179.28 um tile, keeps the top's sign-off record (runs/dfse_signoff.log):
 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps at FF), slew, the port
 registers' clock spread and the static drop (3.05%) stay open on their pending
@@ -52,8 +54,8 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 37 (fd52493), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; trials: -94.5 ps at the clock tree stage and -235.1 ps on first global routes before repair (run 39, gate taps); last routed top -35.5 ps (run 28, earlier tile) | run 39 (script of 200303c), run 28 (1943699) |
-| Hold, top | met at FF | not routed; trials: +6.5 ps at the clock tree stage (run 39), -202.1 ps before the gate taps (run 36); last routed top -94.5 ps (run 28) | same, run 36 |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; trials: -86.1 ps at the clock tree stage and -193.5 ps on first global routes before repair (run 41); last routed top -35.5 ps (run 28, earlier tile) | run 41 (348b9ec), run 28 (1943699) |
+| Hold, top | met at FF | not routed; trials: -5.9 ps at the clock tree stage and -17.7 ps on first global routes (run 41), +6.5 ps at the clock tree stage (run 39), -202.1 ps before the gate taps (run 36); last routed top -94.5 ps (run 28) | same, runs 39 and 36 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
@@ -117,16 +119,17 @@ Open (signoff/pending lists the sign-off items with their figures):
 - The top's clock structure (runs/dfse_route.rst, sixth and seventh passes).
   Gate taps (run 39) balance gated and ungated flops and bring hold to +6.5 ps
   at the clock tree stage, but one gate sets the padding of every tree (about
-  1,068 ps at SS, review finding G2), and the SRAM clock pins of a column come
-  up to 245 ps apart on global routes, at the foot of their groups' trees. The
-  bank read into the tiles (-235.1 ps on run 39's first global routes, before
-  repair), `sample_valid` into the word gates (-49.8 ps at the clock tree
+  1,068 ps at SS, review finding G2). SRAM pins with buffers of their own
+  (run 41) come within 48 ps of each other in a column on global routes. The
+  bank read into the tiles (-193.5 ps on run 41's first global routes, before
+  repair, small gates driving long wires), the decision buffers' read
+  address, `sample_valid` into the word gates (-49.8 ps at the clock tree
   stage, C3) and the feeder's `running` into the banks' write address are the
   worst paths. The top's insertion is not yet cut to what the tiles' 276 to
   354 ps forces.
 - The global route stage's electrical repair on the top was stopped before it
-  ended in runs 35, 36 and 39 (run 39 after 76 minutes in its first pass), so
-  no top trial has a repaired global route on this outline.
+  ended in runs 35, 36, 39 and 41 (run 39 after 76 minutes in its first pass),
+  so no top trial has a repaired global route on this outline.
 - The new grid reads 0.65% in OpenROAD's analysis with the tiles' current drawn
   at the middle of their pins, as the sign-off's run did, and 0.21% with the
   current spread. It has not been through the sign-off's ir check, and review
