@@ -610,15 +610,15 @@ Each of these stands on the sign-off's pending list with its figure.
      - Figure
      - Run
    * - ``top_route``
-     - no top routed on the 811.40 x 507.06 um die. With the gate taps the
-       clock tree stage reads -94.5 ps setup and +6.5 ps hold, and the first
-       global routes -235.1 ps before repair
-     - 39
+     - no top routed on the 811.40 x 507.06 um die. With the gate taps and
+       the SRAM pins on buffers of their own the clock tree stage reads
+       -86.1 ps setup and -5.9 ps hold, and the first global routes -193.5 ps
+       and -17.7 ps before repair
+     - 41
    * - ``top_clock_tree``
      - one gate sets the padding of every tree (about 1,068 ps at SS), and
-       the SRAM clock pins of a column come up to 245 ps apart on global
-       routes
-     - 39
+       the top's insertion is not cut to what the tiles force
+     - 39, 41
    * - ``flat_timing``
      - all 64 engine loops +17.3 to +109.5 ps, flat setup -50.5 ps at SS and
        hold -94.5 ps at FF
