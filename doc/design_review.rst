@@ -4,10 +4,11 @@ Design review
 The architecture plan was reviewed before design work by reviewers who had no
 part in it and who were given only the requirements and the plan. Findings C1
 to C8 come from a later review of the top's clock gates and clock script,
-P1 to P6 from a review of the top's grid, and G1 to G8 from a review of the
-gate taps in the top's clock script, each made the same way on the
-requirements and the change alone. The gate taps were reviewed after their
-two trial runs (38 and 39), not before them. Each finding
+P1 to P6 from a review of the top's grid, G1 to G8 from a review of the
+gate taps in the top's clock script and S1 to S5 from a review of the SRAM
+pin buffers in it, each made the same way on the requirements and the change
+alone. The gate taps were reviewed after their trial runs (38 and 39), and the
+SRAM pin buffers after theirs (40 and 41), not before them. Each finding
 below was shown with a concrete failing case. The table gives the fix now in the
 specification and the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
@@ -373,6 +374,43 @@ specification and the test or run that covers it. Bench runs are named by their
      - low
      - The gated flops pass the same check, and the error names the sink.
      - The clock tree stage of every run.
+   * - S1
+     - Review of the SRAM pin buffers. A grouped SRAM is padded to the mean
+       of all trees, not to the registers that write it, so it can move away
+       from its writers and lose hold or write setup at its pins.
+     - high
+     - None yet. The fix is to pad each group ahead of its root, so that the
+       SRAM and its writers move together.
+     - Hold at FF at every SRAM write pin, in both modes, on global routes and
+       at sign-off (open; run 41 reads -17.7 ps hold on its first global
+       routes, path not yet read).
+   * - S2
+     - Same review. The builder's subtree that fed a moved SRAM pin is left
+       driving nothing, and kept from repair.
+     - medium
+     - None yet.
+     - A count of clock buffers without a load after the clock script (open).
+   * - S3
+     - Same review. The branch from a group's root to the second SRAM of a
+       pair is added after the clock net repair and never repaired.
+     - medium
+     - None yet.
+     - Clock slew at the SRAM pins' buffers on global routes (open).
+   * - S4
+     - Same review. The buffers beside a macro are placed 3 um out whatever
+       the halo and neighbours, all at one point, and measured before they
+       are legal.
+     - medium
+     - None yet.
+     - The SRAM pin arrivals after legalization against the script's figures
+       (open).
+   * - S5
+     - Same review. The SRAM pads are sized once from 26 ps a buffer, and the
+       lifted count and the arrival of every SRAM pin are not checked.
+     - low
+     - None yet.
+     - The spread of the SRAM pins in all four columns on global routes
+       (column 3 within 48 ps in run 41, others not read).
    * - L1
      - If the input's idle cycles bunch (up to 850 valid beats in a row),
        blocks k and k+64 arrive 512 cycles apart at E = 8 and the latency
