@@ -82,8 +82,9 @@ Closed:
 - Specification, interface, integration notes and design review (doc/), with
   findings R1 to R19 and the latency note from the reviews of the plan, C1 to
   C8 from a review of the top's clock gates and clock script, P1 to P6 from a
-  review of the top's grid and G1 to G8 from a review of the gate taps, each
-  with its fix and cover or marked open.
+  review of the top's grid, G1 to G8 from a review of the gate taps and S1 to
+  S5 from a review of the SRAM pin buffers, each with its fix and cover or
+  marked open.
 - Python reference model and generated vectors, with their tests.
 - RTL of both levels at full size, E = 8, frozen at 48fa2d0, with three changes
   after the freeze (d265233, c6877ff, bf2fa5d). The top's registers that hold
