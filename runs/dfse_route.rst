@@ -548,3 +548,34 @@ gate takes 304 ps. Such nets are what the electrical repair on global routes
 is for, and that repair has not ended in any trial at this outline. Not run: the repair's result,
 detailed routing, extraction and the sign-off of a top on this outline.
 
+Clock gates left without a clock (runs 36 to 41)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's equivalence check, run alone on run 39's clock tree database
+(``--only equiv``), failed::
+
+    fail clocks: 1824 of 7200 registers' clocks and edges differ from the synthesised netlist:
+      g_pair[0].u_decision_write.read_addr[0]_reg, ... and 1819 more
+
+and its ir check, run alone on the same database, failed in the workload
+simulation that gives it its activity, with every decision of every block
+wrong. The registers named are the banks' write data of every column (16 x
+112) and the decision buffers' read address (4 x 8). Their clock gates had no
+clock: the clock script files a gate that joins an SRAM group under the group
+as a one-element Tcl list, and the list's form of a name with escaped brackets
+matched no group, so the gate was taken off the port's net and never put on a
+tree. A count of the gates whose clock pin has no net::
+
+    run 36   4 of 99 clock gates without a clock
+    run 39  21 of 109
+    run 40  21 of 109
+    run 41  21 of 109
+
+Run 38, on run 36's netlist, kept no database, so its gates were not counted.
+
+Their flops had no clock arrival, so the timing of runs 36 and 38 to 41 leaves
+out every path from and to them, among them the write data into the banks and
+the decision buffers' read address. The figures of those runs stand for the
+rest of the top only. The script now files the gate under the group itself
+and stops when any sink taken off the port's net is left without a clock.
+

@@ -53,3 +53,17 @@ The top's scan outputs ``scan_out[0]`` to ``scan_out[31]`` are the only waived
 endpoints. They are driven by the tiles, whose chains are not stitched yet, and
 a tile's view has no arc to them until then. The waiver lists the 32 names in
 the top's settings, so any other unconstrained endpoint still stops the flow.
+
+Clock sinks left without a clock
+--------------------------------
+
+The top's clock script stops when a sink that it took off the port's net is
+on no tree when the trees are built. It was seen to fire on the script as it
+stood before the fix of the SRAM group key, run on run 39's placement at the
+clock tree stage::
+
+    clock: 8 SRAM groups share a tree with the 4272 registers that write them
+    Error: cts.tcl, 25 clock: 20 sinks left without a clock, such as
+      {u_drain.g_pair\[3\].u_address_gate.u_cell/CLK} ... {g_write\[3\].u_write_stage.g_word\[3\].u_copy_gate.u_cell/CLK}
+
+With the fix the same placement forms 20 groups and passes the check.

@@ -118,7 +118,10 @@ slews, and its final, views and GDS (``dfse_tile_rebuild.rst``). Run 38 is a
 trial of the gate taps on run 36's placement and views; run 39 runs the top
 from synthesis at 200303c's script without its G7 and G8 checks, on the tile's
 views of run 33, copied outside make (``dfse_route.rst``, seventh pass).
-Runs 40 and 41 start from run 39's placement with the SRAM pins moved to the
+In runs 36 and 38 to 41 the clock gates that joined an SRAM group had no
+clock (4 in run 36, 21 in runs 39 to 41, run 38 not counted), so their flops were not
+timed and those runs' figures leave out their paths (``dfse_route.rst``,
+seventh pass). Runs 40 and 41 start from run 39's placement with the SRAM pins moved to the
 roots of their groups' trees and padded at the pins, run 41 with the buffers
 of those pins placed beside the macros (the script of the commit that records
 them).

@@ -284,7 +284,7 @@ foreach inst [$block getInsts] {
     }
     set groups [lsort -unique $groups]
     if {[llength $groups] == 1 && $groups ne "none"} {
-        dict set bank_registers [$inst getName] $groups
+        dict set bank_registers [$inst getName] [lindex $groups 0]
         incr gates_moved
     }
 }
@@ -497,6 +497,19 @@ foreach column {0 1 2 3} {
     }
 }
 puts "clock: [llength $bank_nets] SRAM groups share a tree with the [dict size $bank_registers] registers that write them"
+
+# Every sink taken off the port's net hangs on a tree again. Gates that joined an SRAM group
+# under a key that matched no group were left without a clock in runs 36 to 41, and their
+# flops without a clock arrival, so that no check saw them.
+set unclocked {}
+foreach iterm $sinks {
+    if {[$iterm getNet] eq "NULL"} {
+        lappend unclocked "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+if {[llength $unclocked]} {
+    error "clock: [llength $unclocked] sinks left without a clock, such as [lrange $unclocked 0 4]"
+}
 
 # The builder clones the driver of a clock net whose sinks lie far apart, and moves it to the
 # nearest cluster, unless the driver is fixed: the east column's tap was split that way onto two
