@@ -8,7 +8,10 @@ P1 to P6 from a review of the top's grid, G1 to G8 from a review of the
 gate taps in the top's clock script and S1 to S5 from a review of the SRAM
 pin buffers in it, each made the same way on the requirements and the change
 alone. The gate taps were reviewed after their trial runs (38 and 39), and the
-SRAM pin buffers after theirs (40 and 41), not before them. Each finding
+SRAM pin buffers after theirs (40 and 41), not before them. Neither review
+saw that the clock gates joining an SRAM group were left without a clock,
+which the sign-off's equivalence check found later, so the covers that cite
+runs 39 to 41 leave out those gates' 1,824 flops. Each finding
 below was shown with a concrete failing case. The table gives the fix now in the
 specification and the test or run that covers it. Bench runs are named by their
 ``+test`` argument.

@@ -613,7 +613,8 @@ Each of these stands on the sign-off's pending list with its figure.
      - no top routed on the 811.40 x 507.06 um die. With the gate taps and
        the SRAM pins on buffers of their own the clock tree stage reads
        -86.1 ps setup and -5.9 ps hold, and the first global routes -193.5 ps
-       and -17.7 ps before repair
+       and -17.7 ps before repair, without 1,824 flops whose clock gates
+       the script had left without a clock
      - 41
    * - ``top_clock_tree``
      - one gate sets the padding of every tree (about 1,068 ps at SS), and
