@@ -614,8 +614,9 @@ Each of these stands on the sign-off's pending list with its figure.
        the SRAM pins on buffers of their own the clock tree stage reads
        -86.1 ps setup and -5.9 ps hold, and the first global routes -193.5 ps
        and -17.7 ps before repair, without 1,824 flops whose clock gates
-       the script had left without a clock
-     - 41
+       the script had left without a clock. With every gate clocked the
+       clock tree stage's hold repair stops at its limit, -56.6 ps
+     - 41, 42
    * - ``top_clock_tree``
      - one gate sets the padding of every tree (about 1,068 ps at SS), and
        the top's insertion is not cut to what the tiles force

@@ -579,3 +579,23 @@ the decision buffers' read address. The figures of those runs stand for the
 rest of the top only. The script now files the gate under the group itself
 and stops when any sink taken off the port's net is left without a clock.
 
+Run 42 ran the fixed script on run 39's placement. With the gates of the
+copies and of the decision buffers' read address on their groups' trees, 20
+groups formed instead of 8, and all 40 SRAM pins were moved and padded::
+
+    clock: 20 SRAM groups share a tree with the 4272 registers that write them
+    clock: 40 of 40 SRAM clock pins padded, now 1055.4 to 1080.0 ps
+    clock: 578 port register clock pins from 1052.2 to 1074.8 ps, mean 1062.1 ps
+
+Before repair the stage read -224.2 ps setup and -196.3 ps hold. The setup
+repair ended at -92.6 ps, at a bank's ``write_reg``. The hold repair found
+5,759 endpoints and stopped at its buffer limit after 14,141 buffers, with
+-56.6 ps left at a scan input of the banks' write data registers, as in run
+38. Once every gate is clocked, the group trees put the write data registers
+far from the flops that feed them and from their scan neighbours, and the
+structure does not close hold at the clock tree stage. This is the third
+structure for the SRAM trees that has missed (leaf trees of fixed shape in
+run 34, group trees in runs 35 to 39, and group trees with the SRAM pins on
+buffers of their own in runs 40 to 42), and it stays open on the pending
+list.
+

@@ -89,6 +89,8 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 41     dfse       run 40 with the SRAM pins'       cts      -86.1      -2,279   -5.9    --         --     202,077 (49%)
                   buffers beside the macros
 41     dfse       global route before repair       groute   -193.5     -23,365  -17.7   0          --     --
+42     dfse       run 41 with the group key fixed  cts (8)  -92.6      --       -56.6   --         --     --
+                  (every gate clocked)
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -108,6 +110,8 @@ feeder's clock gate enables, before its hold repair (991 buffers).
 (7) The hold repair stopped at its buffer limit (RSZ-0060) after 14,174
 buffers, at the banks' write data pins; setup at the end of the first setup
 repair.
+(8) As (7): 14,141 hold buffers, -56.6 ps left at a scan input of the banks'
+write data registers; setup at the end of the first setup repair.
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,

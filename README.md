@@ -34,7 +34,10 @@ pass). Those trials are incomplete: the sign-off's equivalence check found
 that the clock gates joining an SRAM group had been left without a clock
 since run 36, so 1,824 flops (the banks' write data and the decision buffers'
 read address) were not timed in runs 36 to 41. The script is fixed and now
-stops on any sink left without a clock. The last routed top, run 28 on the
+stops on any sink left without a clock. With every gate clocked (run 42) the
+clock tree stage's hold repair stops at its buffer limit with -56.6 ps left
+at the banks' write data registers, so the SRAM group trees, the third
+structure tried for the SRAM clocks, do not close either. The last routed top, run 28 on the
 earlier 179.28 um tile, keeps the top's sign-off record (runs/dfse_signoff.log):
 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps at FF), slew, the port
 registers' clock spread and the static drop (3.05%) stay open on their pending
@@ -59,7 +62,7 @@ are estimates.
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 37 (fd52493), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
 | Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; trials: -86.1 ps at the clock tree stage and -193.5 ps on first global routes before repair (run 41, without the 1,824 flops whose gates had no clock); last routed top -35.5 ps (run 28, earlier tile) | run 41 (348b9ec), run 28 (1943699) |
-| Hold, top | met at FF | not routed; trials: -5.9 ps at the clock tree stage and -17.7 ps on first global routes (run 41), +6.5 ps at the clock tree stage (run 39), -202.1 ps before the gate taps (run 36); last routed top -94.5 ps (run 28) | same, runs 39 and 36 |
+| Hold, top | met at FF | not routed; trial with every gate clocked: -56.6 ps after 14,141 hold buffers at the clock tree stage, the repair's limit (run 42); runs 36 to 41 left 1,824 flops untimed; last routed top -94.5 ps (run 28) | run 42 (702634c), run 28 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
@@ -133,8 +136,12 @@ Open (signoff/pending lists the sign-off items with their figures):
   worst paths. The top's insertion is not yet cut to what the tiles' 276 to
   354 ps forces.
 - Runs 36 to 41 left 4 to 21 clock gates without a clock, so their figures
-  leave out 1,824 flops and the write data into the banks. The fix
-  (the commit that records it) has run only to the clock tree stage (run 42).
+  leave out 1,824 flops and the write data into the banks. With the fix
+  (702634c) the clock tree stage of run 42 stops its hold repair at the
+  buffer limit, -56.6 ps at the banks' write data registers, and ends setup at
+  -92.6 ps. Leaf trees of fixed shape (run 34), SRAM group trees (runs 35 to
+  39) and group trees with the SRAM pins on buffers of their own (runs 40 to
+  42) have all missed; the next structure is open.
 - The global route stage's electrical repair on the top was stopped before it
   ended in runs 35, 36, 39 and 41 (run 39 after 76 minutes in its first pass),
   so no top trial has a repaired global route on this outline.
