@@ -127,8 +127,8 @@ clock (4 in run 36, 21 in runs 39 to 41, run 38 not counted), so their flops wer
 timed and those runs' figures leave out their paths (``dfse_route.rst``,
 seventh pass). Runs 40 and 41 start from run 39's placement with the SRAM pins moved to the
 roots of their groups' trees and padded at the pins, run 41 with the buffers
-of those pins placed beside the macros (the script of the commit that records
-them).
+of those pins placed beside the macros (348b9ec), and run 42 with every gate
+on a tree (702634c).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the
