@@ -44,6 +44,9 @@ endef
 settings = sed -n '/^\# $(1)$$/,/^$$/p' flow/$(2)/config.tcl
 early_settings = sed '/^\# scan$$/,$$d' flow/$(1)/config.tcl
 layout_settings = sed '/^\# pictures$$/,$$d' flow/$(1)/config.tcl
+# The top's stitch and placement hash its settings ahead of the clock tree, which they do not
+# read, so that a change to the clock tree or global route settings starts at the clock tree.
+place_settings = sed '/^\# clock tree$$/,$$d' flow/$(1)/config.tcl
 
 .PHONY: all place views tile-synth tile-floorplan tile-pdn tile-gpl tile-stitch tile-place tile-cts tile-groute \
 	tile-route tile-eco tile-final tile-gds tile-views tile-images top-synth top-floorplan top-pdn top-gpl top-stitch \
@@ -167,10 +170,10 @@ $(TOP)/global_place.odb: $(TOP)/pdn.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/global_place.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/global_place.tcl,$(call early_settings,dfse))
 
 $(TOP)/stitch.odb: $(TOP)/global_place.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/stitch.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/stitch.tcl,$(call layout_settings,dfse))
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/stitch.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/stitch.tcl,$(call place_settings,dfse))
 
 $(TOP)/place.odb: $(TOP)/stitch.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/place.tcl flow/common/vt.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/place.tcl,$(call layout_settings,dfse))
+	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/place.tcl flow/common/vt.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/place.tcl,$(call place_settings,dfse))
 
 $(TOP)/cts.odb: $(TOP)/place.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/cts.tcl flow/common/vt.tcl flow/dfse/clock.tcl,env SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/common/cts.tcl,$(call layout_settings,dfse))
