@@ -222,7 +222,8 @@ foreach inst [$block getInsts] {
 # at FF on global routes (trial at 58%), being made of long wires that do not speed up at FF
 # as the buffered flop trees do. A write data register serves the same bank of both tiles of
 # its column, so the two banks form one group with their registers. Skew then falls on the
-# paths into those registers, in open rows.
+# paths into those registers, in open rows. Only the clock gates of a group's registers join its
+# tree (below), and each group is balanced at its own root.
 set written_by [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -268,7 +269,11 @@ dict for {name srams} $written_by {
     }
 }
 
-# A clock gate whose registers all write one group joins that group's tree.
+# A clock gate whose registers all write one group joins that group's tree. The group's
+# registers without a gate hang on the taps with the other flops: on a group's tree they came
+# a gate and a subtree before its gated registers, 300 ps at SS, and a scan step from a bank's
+# write_reg at 690 ps into a write address register behind a gate at 1,008 ps missed hold by
+# 228.9 ps before repair (trial of run 43).
 set gates_moved 0
 foreach inst [$block getInsts] {
     if {![clock_gate $inst] || [gated_net $inst] eq "NULL"} {
@@ -358,7 +363,7 @@ foreach iterm $sinks {
     if {[[$inst getMaster] isBlock]} {
         lappend sram_pins($column) $iterm
         incr sram_count
-    } elseif {[dict exists $bank_registers [$inst getName]]} {
+    } elseif {[dict exists $bank_registers [$inst getName]] && [clock_gate $inst]} {
         dict lappend bank_pins [dict get $bank_registers [$inst getName]] $iterm
     } elseif {[clock_gate $inst]} {
         $iterm connect [lindex $gate_nets $column]
@@ -605,14 +610,18 @@ regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $clock_pin -> tile_greates
 set tile_insertion [expr {($tile_least + $tile_greatest) / 2}]
 puts [format "clock: tile insertion %.1f to %.1f ps, %.1f counted" $tile_least $tile_greatest $tile_insertion]
 
-set balanced_nets [concat $tap_nets $north_nets $channel_nets $sram_nets $port_nets $tile_nets $gate_nets]
+# Each SRAM group is balanced at its own root. Balanced as one column, the groups of column 0
+# parted by 177 ps at SS, since the leaves of the column's tree lie at different distances from
+# its driver: a scan step from bank 3's write data registers at 808 ps to bank 1's at 1,105 ps
+# missed hold by 196.3 ps before repair, and the repair stopped at its buffer limit (run 42).
+set balanced_nets [concat $tap_nets $north_nets $channel_nets $bank_nets $port_nets $tile_nets $gate_nets]
 # An SRAM tree counts sram_clock_lead ps later than it is, so that it is padded to arrive that
 # much ahead of the flops. That early clock adds to the hold margin of the bank writes and to the
 # setup margin of the bank reads into the tiles, and takes it from the write address paths.
 if {![info exists sram_clock_lead]} {
     set sram_clock_lead 0.0
 }
-set offsets [concat [lrepeat 12 0.0] [lrepeat 4 $sram_clock_lead] [lrepeat 4 0.0] [lrepeat 4 $tile_insertion] [lrepeat 4 0.0]]
+set offsets [concat [lrepeat 12 0.0] [lrepeat [llength $bank_nets] $sram_clock_lead] [lrepeat 4 0.0] [lrepeat 4 $tile_insertion] [lrepeat 4 0.0]]
 proc sink_mean {names} {
     set total 0.0
     foreach name $names {
@@ -639,9 +648,8 @@ proc gate_latencies {net} {
 }
 
 proc tap_latencies {} {
-    global balanced_nets offsets gate_nets
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    global balanced_nets offsets gate_nets bank_nets
+    settle
     set latencies {}
     foreach net $balanced_nets offset $offsets {
         # A gate tap is padded until its latest gate meets the others, and the earlier gates are
@@ -654,7 +662,12 @@ proc tap_latencies {} {
         set total 0.0
         set count 0
         set unclocked {}
+        # A group counts by its registers: its SRAM pins are padded to the mean on their own below.
+        set group [expr {[lsearch -exact $bank_nets $net] >= 0}]
         foreach name [tree_sinks $net 1] {
+            if {$group && [[[[sta::sta_to_db_pin [sta::find_pin $name]] getInst] getMaster] isBlock]} {
+                continue
+            }
             set arrival [get_property [sta::find_pin $name] arrival_max_rise]
             if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
                 lappend unclocked $name
@@ -714,6 +727,42 @@ foreach net $bank_nets {
 }
 puts "clock: $lifted SRAM clock pins moved to the roots of their groups' trees"
 
+# The script's own nets, which span up to 400 um, route at double width and spacing, so that
+# their resistance stays near the estimate that balanced them. The placement estimate reads the
+# rule's width, so the rule is set before the trees are measured and padded: set after them, it
+# took the taps' flops about 50 ps earlier and the SRAM groups' 30 to 110 ps earlier, unevenly,
+# so that the groups ended 962 to 1,078 ps against 1,091 to 1,117 ps measured (trial of run 43).
+if {[info exists clock_ndr] && $clock_ndr} {
+    create_ndr -name clock_double -spacing {*2} -width {*2}
+}
+proc widen_clock_nets {} {
+    global block clock_ndr
+    set wide 0
+    if {![info exists clock_ndr] || !$clock_ndr} {
+        return 0
+    }
+    foreach net [$block getNets] {
+        if {[string match clock_* [$net getName]]} {
+            if {[$net getNonDefaultRule] eq "NULL"} {
+                assign_ndr -ndr clock_double -net [$net getName]
+            }
+            incr wide
+        }
+    }
+    return $wide
+}
+
+# Every measurement of the trees is made with the script's nets at their routing rule and its
+# delay buffers legalized: placed over other cells, the legalizer later moves them up to
+# place_displacement away, which changes the wires that the padding counted on.
+proc settle {} {
+    global place_displacement
+    widen_clock_nets
+    detailed_placement -max_displacement $place_displacement
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
 # a BUFx4 with its short wire adds about 26 ps at SS (seen in a trial on the placed top)
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set pad_delay 26.0
@@ -723,38 +772,41 @@ foreach column {0 1 2 3} {
     lappend trunk [format %.1f [get_property [sta::find_pin clock_tap_$column/A] arrival_max_rise]]
 }
 puts "clock: trunk latency at the taps of the four columns $trunk ps"
-puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets, tiles and gate taps before padding [lmap value $latencies {expr {$value eq {} ? {--} : [format %.1f $value]}}] ps"
-# A tap whose group has no sink is left out here and removed below.
-set slowest [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $latencies {}]]
-foreach net $balanced_nets latency $latencies {
-    if {$latency eq {}} {
-        continue
+puts "clock: mean latency of the taps, north taps, channel taps, SRAM groups, port nets, tiles and gate taps before padding [lmap value $latencies {expr {$value eq {} ? {--} : [format %.1f $value]}}] ps"
+# A tap whose group has no sink is left out here and removed below. A second pass pads what the
+# first one's legalized buffers left short.
+foreach pass {0 1} {
+    set slowest [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $latencies {}]]
+    foreach net $balanced_nets latency $latencies {
+        if {$latency eq {}} {
+            continue
+        }
+        set count [expr {int(round(($slowest - $latency) / $pad_delay))}]
+        if {$count == 0} {
+            continue
+        }
+        set tap [[$net getFirstOutput] getInst]
+        set input [$tap findITerm A]
+        set feed [$input getNet]
+        lassign [$tap getLocation] x y
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set name [$tap getName]_pad_${pass}_$pad
+            set pad_net [odb::dbNet_create $block ${name}_net]
+            $pad_net setSigType CLOCK
+            set inst [odb::dbInst_create $block $pad_master $name]
+            $inst setOrigin $x [expr {$y - round(($pad + 1) * 0.27 * $scale)}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $feed
+            [$inst findITerm Y] connect $pad_net
+            set feed $pad_net
+        }
+        $input disconnect
+        $input connect $feed
+        puts "clock: [$tap getName] padded with $count buffers in pass $pass"
     }
-    set count [expr {int(round(($slowest - $latency) / $pad_delay))}]
-    if {$count == 0} {
-        continue
-    }
-    set tap [[$net getFirstOutput] getInst]
-    set input [$tap findITerm A]
-    set feed [$input getNet]
-    lassign [$tap getLocation] x y
-    for {set pad 0} {$pad < $count} {incr pad} {
-        set name [$tap getName]_pad_$pad
-        set pad_net [odb::dbNet_create $block ${name}_net]
-        $pad_net setSigType CLOCK
-        set inst [odb::dbInst_create $block $pad_master $name]
-        $inst setOrigin $x [expr {$y - round(($pad + 1) * 0.27 * $scale)}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $feed
-        [$inst findITerm Y] connect $pad_net
-        set feed $pad_net
-    }
-    $input disconnect
-    $input connect $feed
-    puts "clock: [$tap getName] padded with $count buffers"
+    set latencies [tap_latencies]
 }
-set latencies [tap_latencies]
-puts "clock: mean latency of the taps, north taps, channel taps, SRAM nets, port nets, tiles and gate taps after padding [lmap value $latencies {expr {$value eq {} ? {--} : [format %.1f $value]}}] ps"
+puts "clock: mean latency of the taps, north taps, channel taps, SRAM groups, port nets, tiles and gate taps after padding [lmap value $latencies {expr {$value eq {} ? {--} : [format %.1f $value]}}] ps"
 
 # delay buffers ahead of one clock pin, at the pin's cell
 proc pad_pin {iterm count prefix} {
@@ -805,8 +857,7 @@ foreach net $gate_nets {
         incr gate_index
     }
 }
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+settle
 set gate_values {}
 foreach net $gate_nets {
     lappend gate_values {*}[dict values [gate_latencies $net]]
@@ -833,8 +884,7 @@ foreach inst [$block getInsts] {
     }
     incr sram_count
 }
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+settle
 set sram_values {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "dfse_tile"} {
@@ -852,7 +902,7 @@ foreach name [tree_sinks $root_net 1] {
 }
 proc port_arrivals {} {
     global port_registers clock_sinks
-    estimate_parasitics -placement
+    settle
     set arrivals [dict create]
     dict for {name inst} $port_registers {
         set pin [$inst getName]/CLK
@@ -961,18 +1011,9 @@ if {$clashes} {
     error "clock: $clashes nets share a name with an instance"
 }
 
-# The script's own nets, which span up to 400 um, route at double width and spacing, so that
-# their resistance stays near the estimate that balanced them.
+# every net of the script at the routing rule that its measurements assumed
 if {[info exists clock_ndr] && $clock_ndr} {
-    create_ndr -name clock_double -spacing {*2} -width {*2}
-    set wide 0
-    foreach net [$block getNets] {
-        if {[string match clock_* [$net getName]]} {
-            assign_ndr -ndr clock_double -net [$net getName]
-            incr wide
-        }
-    }
-    puts "clock: $wide nets of the trunk, taps and SRAM trees at double width and spacing"
+    puts "clock: [widen_clock_nets] nets of the trunk, taps and SRAM trees at double width and spacing"
 }
 
 # Supplies are joined here, since global_connect skips an instance once it is dont_touch:
