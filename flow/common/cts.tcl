@@ -51,16 +51,20 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design {*}$repair_design_args
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# setup, then hold at both corners
+# setup, then hold at both corners; a level may give the hold repair more room
+# (hold_repair_args)
+if {![info exists hold_repair_args]} {
+    set hold_repair_args {}
+}
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 
 # Shift mode holds scan_en and test_mode at 1, which opens the QN to SI stitches and the
 # reset bypass to hold checks that the mission mode never sees. Its own constraints are read
 # for a hold repair and the mission mode's are read again after it.
 read_constraints $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 

@@ -65,6 +65,12 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10
+# The hold repair stops at a buffer count of 20% of the instances by default. On the top it
+# took the hold TNS from -93.7 ns to -0.4 ns over 6,045 endpoints with 14,159 buffers and then
+# stopped there (RSZ-0060, run 44), most of them on the sample inputs, whose capture registers
+# sit 1,040 ps down the tree and so pay the derate on that insertion against a budget set at
+# the mean arrival.
+set hold_repair_args {-max_buffer_percent 30}
 set clock_ndr 1
 set sram_clock_lead 0.0
 
@@ -78,8 +84,11 @@ set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 120}
 set route_adjustments {M2-M7 0.25}
 # The electrical repair on global routes took 14 minutes for the first 22,000 of the top's
 # 61,000 nets (run 27), and it was left out. Without it a trial at 58% read 446 slew misses on
-# global routes, mostly repair buffers driving long wires, so it runs again.
-set groute_repair_design 1
+# global routes, mostly repair buffers driving long wires, so it runs again, outside the
+# incremental router (flow/dfse/global_route.tcl), since inside it the repair had not ended its
+# first pass after 76 minutes (runs 39 and 41).
+set groute_repair_design 0
+set groute_repair_design_outside 1
 # Its hold repair took 65 minutes and 2,124 buffers, and their legalization cost 120 ps of
 # setup (run 23). The top's hold and slew are repaired in its ECO stage instead, on extracted
 # parasitics and with the other cells locked.

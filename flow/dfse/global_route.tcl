@@ -112,3 +112,38 @@ foreach source {placement global_routing} {
 close $segment_report
 estimate_parasitics -global_routing
 puts "clock segments of the SRAM trees in $reports/clock_segments.rpt"
+
+# Electrical repair on the first routes, outside the incremental router. Inside it the router
+# routed each changed net again after every repair, and the repair of the top's 60,000 nets had
+# not ended its first pass after 76 minutes (runs 39 and 41). Out of it, the repair reads the
+# nets that it creates from the placement estimate, and the incremental route below routes
+# every net whose cells legalization moves, as each new buffer is placed over another cell.
+if {[info exists groute_repair_design_outside] && $groute_repair_design_outside} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design {*}$repair_design_args
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    global_route -start_incremental
+    detailed_placement -max_displacement $place_displacement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+    # A signal net of two or more pins without a global route would reach the detailed router
+    # without guides.
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[llength [$net getGuides]] == 0} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        error "global route: [llength $unrouted] nets without a global route after the electrical repair, such as [lrange $unrouted 0 4]"
+    }
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical_repaired.rpt
+}
