@@ -84,11 +84,11 @@ set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 120}
 set route_adjustments {M2-M7 0.25}
 # The electrical repair on global routes took 14 minutes for the first 22,000 of the top's
 # 61,000 nets (run 27), and it was left out. Without it a trial at 58% read 446 slew misses on
-# global routes, mostly repair buffers driving long wires, so it runs again, outside the
-# incremental router (flow/dfse/global_route.tcl), since inside it the repair had not ended its
-# first pass after 76 minutes (runs 39 and 41).
+# global routes, mostly repair buffers driving long wires, so it runs again, on the placement
+# estimate with the extracted wire load (flow/dfse/global_route.tcl), since on the global
+# routes' parasitics it had not ended its first pass after 76 minutes (runs 39 and 41).
 set groute_repair_design 0
-set groute_repair_design_outside 1
+set groute_repair_design_estimated 1
 # Its hold repair took 65 minutes and 2,124 buffers, and their legalization cost 120 ps of
 # setup (run 23). The top's hold and slew are repaired in its ECO stage instead, on extracted
 # parasitics and with the other cells locked.

@@ -113,16 +113,20 @@ close $segment_report
 estimate_parasitics -global_routing
 puts "clock segments of the SRAM trees in $reports/clock_segments.rpt"
 
-# Electrical repair on the first routes, outside the incremental router. Inside it the router
-# routed each changed net again after every repair, and the repair of the top's 60,000 nets had
-# not ended its first pass after 76 minutes (runs 39 and 41). Out of it, the repair reads the
-# nets that it creates from the placement estimate, and the incremental route below routes
-# every net whose cells legalization moves, as each new buffer is placed over another cell.
-if {[info exists groute_repair_design_outside] && $groute_repair_design_outside} {
+# Electrical repair ahead of the incremental route. On global route parasitics the repair
+# reroutes every net that it changes, and on the top's 60,000 nets it had not ended its first
+# pass after 76 minutes (runs 39 and 41), nor after 18 minutes outside the incremental router
+# (trial of run 45 on run 41's clock tree database), since the resizer opens one itself on
+# those parasitics. It therefore reads the placement estimate, with the wire resistance and
+# capacitance that extraction gives on the long nets (as the ECO stage does), not the
+# platform's 0.173 fF/um, and the incremental route then routes the nets that it changed.
+if {[info exists groute_repair_design_estimated] && $groute_repair_design_estimated} {
+    set_wire_rc -signal -resistance 3.23151E-02 -capacitance 0.40
+    estimate_parasitics -placement
+    global_route -start_incremental
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design {*}$repair_design_args
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    global_route -start_incremental
     detailed_placement -max_displacement $place_displacement
     global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
     # A signal net of two or more pins without a global route would reach the detailed router
@@ -142,6 +146,7 @@ if {[info exists groute_repair_design_outside] && $groute_repair_design_outside}
     if {[llength $unrouted]} {
         error "global route: [llength $unrouted] nets without a global route after the electrical repair, such as [lrange $unrouted 0 4]"
     }
+    set_parasitics
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min
