@@ -47,6 +47,8 @@ layout_settings = sed '/^\# pictures$$/,$$d' flow/$(1)/config.tcl
 # The top's stitch and placement hash its settings ahead of the clock tree, which they do not
 # read, so that a change to the clock tree or global route settings starts at the clock tree.
 place_settings = sed '/^\# clock tree$$/,$$d' flow/$(1)/config.tcl
+# The top's clock tree stage likewise hashes its settings ahead of the global route.
+cts_settings = sed '/^\# global route$$/,$$d' flow/$(1)/config.tcl
 
 .PHONY: all place views tile-synth tile-floorplan tile-pdn tile-gpl tile-stitch tile-place tile-cts tile-groute \
 	tile-route tile-eco tile-final tile-gds tile-views tile-images top-synth top-floorplan top-pdn top-gpl top-stitch \
@@ -176,7 +178,7 @@ $(TOP)/place.odb: $(TOP)/stitch.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(SETUP) $(TOP_SDC) flow/common/place.tcl flow/common/vt.tcl,env SDC=$(TOP_SDC) $(OPENROAD) flow/common/place.tcl,$(call place_settings,dfse))
 
 $(TOP)/cts.odb: $(TOP)/place.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/cts.tcl flow/common/vt.tcl flow/dfse/clock.tcl,env SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/common/cts.tcl,$(call layout_settings,dfse))
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/cts.tcl flow/common/vt.tcl flow/dfse/clock.tcl,env SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/common/cts.tcl,$(call cts_settings,dfse))
 
 $(TOP)/global_route.odb: $(TOP)/cts.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/global_route.tcl $(wildcard flow/dfse/global_route.tcl),env SDC=$(TOP_SDC) $(OPENROAD) flow/common/global_route.tcl,$(call layout_settings,dfse))
