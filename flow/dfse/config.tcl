@@ -84,11 +84,15 @@ set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 120}
 set route_adjustments {M2-M7 0.25}
 # The electrical repair on global routes took 14 minutes for the first 22,000 of the top's
 # 61,000 nets (run 27), and it was left out. Without it a trial at 58% read 446 slew misses on
-# global routes, mostly repair buffers driving long wires, so it runs again, on the placement
-# estimate with the extracted wire load (flow/dfse/global_route.tcl), since on the global
-# routes' parasitics it had not ended its first pass after 76 minutes (runs 39 and 41).
+# global routes, mostly repair buffers driving long wires. On the global routes' parasitics the
+# repair had not ended its first pass after 76 minutes (runs 39 and 41). On the placement
+# estimate with the extracted wire load (flow/dfse/global_route.tcl) it took seconds and
+# inserted 7,018 buffers, but setup fell from -193.5 to -340.4 ps on the routes, at the bank
+# read into the tiles, whose repeaters over the bank band were legalized up to 69 um away
+# (run 45). It is left out, and slews are repaired on the extraction in the ECO stage, which
+# repaired 953 slew misses on the routed top of run 29.
 set groute_repair_design 0
-set groute_repair_design_estimated 1
+set groute_repair_design_estimated 0
 # Its hold repair took 65 minutes and 2,124 buffers, and their legalization cost 120 ps of
 # setup (run 23). The top's hold and slew are repaired in its ECO stage instead, on extracted
 # parasitics and with the other cells locked.
