@@ -599,3 +599,73 @@ run 34, group trees in runs 35 to 39, and group trees with the SRAM pins on
 buffers of their own in runs 40 to 42), and it stays open on the pending
 list.
 
+
+Eighth pass: SRAM groups balanced at their roots (runs 43 to 45)
+-----------------------------------------------------------------
+
+Run 43 ran the clock tree stage on run 39's placement and stopped it after the
+tree, before any repair, to read the hold paths that run 42's repair had left.
+Run 42's worst hold before repair (-196.3 ps at SS) was a scan step between two
+SRAM groups of column 0: bank 3's write data registers at 808 ps and bank 1's at
+1,105 ps. The script balanced a column's SRAM tree as one net, while its groups
+hang on leaves at different distances from the column's driver, and one group's
+gate sat 85 ps of wire from its leaf::
+
+    run 42   SRAM nets before padding    1,005 to 1,063 ps (a column's mean)
+    run 43a  groups before padding        904 to 1,117 ps (each group's mean)
+
+Each group is now balanced at its own root, by its registers, with the SRAM
+pins padded on their own afterwards. The next worst hold (-228.9 ps) was a
+bank's ``write_reg``, a register without a gate on its group's tree, clocked a
+gate and a subtree (300 ps) before the group's gated registers. Only clock
+gates now join a group's tree, and the group's other registers hang on the
+taps.
+
+The groups still ended 962 to 1,078 ps after padding, against 1,091 to 1,117 ps
+measured by the script. Two things moved them after the measurement: the
+script set its nets' routing rule (double width and spacing) only at its end,
+and the placement estimate reads the rule's width, which took the taps' flops
+about 50 ps earlier and the groups' 30 to 110 ps earlier, unevenly; and the
+delay buffers were legalized only after the script, away from where they had
+been measured. The script now sets the rule before the trees are measured,
+legalizes its buffers before every measurement, and pads in two passes::
+
+    run 43d  groups after padding       1,033 to 1,058 ps
+             SRAM clock pins            1,032.8 to 1,057.6 ps
+             port register clock pins   1,021.6 to 1,063.3 ps, mean 1,044.8 ps
+             worst hold before repair   -135.1 ps, at the sample inputs
+
+With the rule set from the start, the trunk reads 352 ps at the taps instead of
+407 ps.
+
+Run 44 is the top from synthesis through the committed stages (make) with the
+tile's views of run 37. Its clock tree stage formed 20 groups and ended::
+
+    groups after padding       1,030.9 to 1,057.9 ps
+    SRAM clock pins            1,031.0 to 1,055.1 ps
+    port register clock pins   1,017.8 to 1,063.0 ps, mean 1,040.8 ps
+    before repair              setup -254.2 ps, hold -140.2 ps (6,045 endpoints)
+
+Its hold repair stopped at the buffer limit, 20% of the instances (14,159
+buffers), with the hold TNS at -0.4 ns of -93.7 ns, and the stage stopped with
+it (RSZ-0060). Most of those buffers serve the sample inputs: their capture
+registers sit 1,040 ps down the tree and pay the 5% derate on it, against a
+budget set at the mean arrival. The top's hold repair may now insert up to 30%
+of the instance count. With that limit the stage ended at -70.6 ps setup and
+-27.7 ps hold (14,673 hold buffers), the worst setup paths being ``sample_valid``
+into the word gates (-70.6 ps), the feeder's ``running`` into a bank's write
+address (-55.6 ps) and the bank read into ``g_tile[2]`` (-47.5 ps). The stage
+ran again at eight threads when the Makefile's hashes for the top were split,
+and the figures below are from that run.
+
+Run 45 tried the electrical repair of the global route stage on run 41's
+clock tree database. Run outside the incremental router, on global route
+parasitics, it had not printed its first progress line after 18 minutes, since
+the resizer reroutes each net that it changes on those parasitics in either
+case. On the placement estimate with the wire load that extraction gives on
+long nets (0.40 fF/um, as in the ECO stage) it took seconds, found 4,084 slew
+misses and inserted 7,018 buffers, but setup on the routes fell from -193.5 to
+-340.4 ps, at the bank read into the tiles, whose repeaters over the bank band
+were legalized up to 69 um away. The repair is left out of the top's global
+route stage, and its slews are left to the ECO stage's repair on the
+extraction.

@@ -91,6 +91,12 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 41     dfse       global route before repair       groute   -193.5     -23,365  -17.7   0          --     --
 42     dfse       run 41 with the group key fixed  cts (8)  -92.6      --       -56.6   --         --     --
                   (every gate clocked)
+43     dfse       SRAM groups balanced at their    cts (9)  -261.9     --       -135.1  --         --     --
+                  roots, routing rule set first
+44     dfse       from synthesis by make, hold     cts      -70.6      -1,004   -27.7   --         --     --
+                  repair up to 30% of instances
+45     dfse       global route repair on the       groute   -340.4     --       -25.5   0          --     --
+                  extracted wire load (10)
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -112,6 +118,10 @@ buffers, at the banks' write data pins; setup at the end of the first setup
 repair.
 (8) As (7): 14,141 hold buffers, -56.6 ps left at a scan input of the banks'
 write data registers; setup at the end of the first setup repair.
+(9) Stopped after the tree and before any repair, on run 39's placement
+(``dfse_route.rst``, eighth pass).
+(10) On run 41's clock tree database, after the electrical repair and the
+incremental route, before the setup repair.
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
@@ -129,6 +139,9 @@ seventh pass). Runs 40 and 41 start from run 39's placement with the SRAM pins m
 roots of their groups' trees and padded at the pins, run 41 with the buffers
 of those pins placed beside the macros (348b9ec), and run 42 with every gate
 on a tree (702634c).
+Run 43 is at 8806e6f's clock script, run 44 the top built by make at 8a7e9fe
+(clock tree stage) with the tile's views of run 37, and run 45 at 8a7e9fe's global
+route script on run 41's clock tree database (``dfse_route.rst``, eighth pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

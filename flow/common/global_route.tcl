@@ -30,8 +30,9 @@ if {[file exists flow/$level/global_route.tcl]} {
     source flow/$level/global_route.tcl
 }
 
-# Repair on the routed parasitics, rerouting what it changed. GROUTE_REPAIR=0 leaves it out.
-if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
+# Repair on the routed parasitics, rerouting what it changed. GROUTE_REPAIR=0 leaves it out, and
+# so does a level's setting groute_repair 0.
+if {(![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)) && (![info exists groute_repair] || $groute_repair)} {
     global_route -start_incremental
     if {![info exists groute_repair_design] || $groute_repair_design} {
         if {![info exists repair_design_args]} {

@@ -93,6 +93,11 @@ set route_adjustments {M2-M7 0.25}
 # repaired 953 slew misses on the routed top of run 29.
 set groute_repair_design 0
 set groute_repair_design_estimated 0
+# The setup repair on global route parasitics reroutes every net that it changes as well, and
+# on run 41's clock tree database it had not ended its first iteration after 20 minutes (run
+# 45). The top goes from its first routes to detailed routing, and its setup, hold and slew are
+# repaired on the extraction in the ECO stage.
+set groute_repair 0
 # Its hold repair took 65 minutes and 2,124 buffers, and their legalization cost 120 ps of
 # setup (run 23). The top's hold and slew are repaired in its ECO stage instead, on extracted
 # parasitics and with the other cells locked.
