@@ -5,9 +5,11 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and who were given only the requirements and the plan. Findings C1
 to C8 come from a later review of the top's clock gates and clock script,
 P1 to P6 from a review of the top's grid, G1 to G8 from a review of the
-gate taps in the top's clock script and S1 to S5 from a review of the SRAM
-pin buffers in it, each made the same way on the requirements and the change
-alone. The gate taps were reviewed after their trial runs (38 and 39), and the
+gate taps in the top's clock script, S1 to S5 from a review of the SRAM
+pin buffers in it and B1 to B5 from a review of the SRAM groups balanced at
+their roots, each made the same way on the requirements and the change
+alone. The last came after the runs it covers (43 and 44), as did the two
+before it. The gate taps were reviewed after their trial runs (38 and 39), and the
 SRAM pin buffers after theirs (40 and 41), not before them. Neither review
 saw that the clock gates joining an SRAM group were left without a clock,
 which the sign-off's equivalence check found later, so the covers that cite
@@ -382,11 +384,11 @@ specification and the test or run that covers it. Bench runs are named by their
        of all trees, not to the registers that write it, so it can move away
        from its writers and lose hold or write setup at its pins.
      - high
-     - None yet. The fix is to pad each group ahead of its root, so that the
-       SRAM and its writers move together.
-     - Hold at FF at every SRAM write pin, in both modes, on global routes and
-       at sign-off (open; run 41 reads -17.7 ps hold on its first global
-       routes, path not yet read).
+     - Each group is padded ahead of its own root, measured over its flops,
+       and its SRAM pins are then padded to the mean (8806e6f).
+     - Hold at FF at every SRAM write pin, in both modes, on the extraction
+       and at sign-off (open; the groups' flops end 1,031 to 1,058 ps and the
+       SRAM pins 1,031 to 1,055 ps at the clock tree stage of run 44).
    * - S2
      - Same review. The builder's subtree that fed a moved SRAM pin is left
        driving nothing, and kept from repair.
@@ -404,9 +406,10 @@ specification and the test or run that covers it. Bench runs are named by their
        the halo and neighbours, all at one point, and measured before they
        are legal.
      - medium
-     - None yet.
-     - The SRAM pin arrivals after legalization against the script's figures
-       (open).
+     - Every measurement of the script now follows a legalization of its
+       buffers (8806e6f). The placement beside the macro is unchanged.
+     - The script's figures are taken after legalization in run 44 (closed
+       for the measurement, open for the placement).
    * - S5
      - Same review. The SRAM pads are sized once from 26 ps a buffer, and the
        lifted count and the arrival of every SRAM pin are not checked.
@@ -414,6 +417,48 @@ specification and the test or run that covers it. Bench runs are named by their
      - None yet.
      - The spread of the SRAM pins in all four columns on global routes
        (column 3 within 48 ps in run 41, others not read).
+   * - B1
+     - Review of the SRAM groups balanced at their roots (8806e6f, reviewed
+       after run 43 and the clock tree stage of run 44). A bank's registers
+       without a gate (``write_reg``) now hang on the taps, so their clock
+       and their SRAM's part at the trunk's pair buffer, and the shared path
+       that the derate spares is lost.
+     - high
+     - None yet. The fix is to keep them on the group's net with delay
+       buffers at their clock pins up to the group's flops.
+     - Hold at FF from ``write_reg`` into the SRAMs and the write address
+       registers, on the extraction (open).
+   * - B2
+     - Same review. With a nonzero ``sram_clock_lead`` the groups' flops, not
+       only their SRAM pins, would be padded to come early.
+     - low
+     - None. The lead is 0 in the top's settings, so the case cannot arise
+       today.
+     - The top's settings (``sram_clock_lead 0.0``).
+   * - B3
+     - Same review. Groups are equalized at SS with delay buffers against
+       differences that are mostly wire, so they part again at FF, and the
+       slowest group sets the target of every tree.
+     - medium
+     - None yet.
+     - Hold at FF between groups of different columns: -54.9 ps on the first
+       global routes of run 44, a scan step from column 2's bank 2 registers
+       into column 3's (open).
+   * - B4
+     - Same review. The second padding pass can only add delay, its pads
+       start where the first pass's did, and the final spread is printed
+       but not checked.
+     - low
+     - None yet.
+     - The spread after padding, 1,030.9 to 1,057.9 ps in run 44 (within one
+       pad of 26 ps), not checked by the script.
+   * - B5
+     - Same review. Each measurement runs a legalization of the whole block,
+       which may move the builder's buffers and the flops after the trees are
+       balanced, and a pin's pads are stacked at one point.
+     - low
+     - None yet.
+     - The displacement summaries in the clock tree stage's log (open).
    * - L1
      - If the input's idle cycles bunch (up to 850 valid beats in a row),
        blocks k and k+64 arrive 512 cycles apart at E = 8 and the latency
