@@ -91,7 +91,7 @@ top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_VIEWS)
-top-images: runs/dfse_place.png
+top-images: runs/dfse_place.png runs/dfse_route.png
 
 # Both levels' final stages take the ECO's database (SOURCE=eco).
 

@@ -14,6 +14,9 @@ set area [list 0 0 [expr {[$die xMax] / $scale}] [expr {[$die yMax] / $scale}]]
 if {$stage eq "final"} {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/*" visible false
+    # the supply straps would hide the tiles, banks and cells
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     save_image -area $area -width $image_width runs/${level}_route.png
 } else {
     gui::set_display_controls "Layers/*" visible false
