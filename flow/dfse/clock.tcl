@@ -735,19 +735,38 @@ puts "clock: $lifted SRAM clock pins moved to the roots of their groups' trees"
 if {[info exists clock_ndr] && $clock_ndr} {
     create_ndr -name clock_double -spacing {*2} -width {*2}
 }
+# Only nets that span more than 20 um get the rule. On every net of the script, the pads'
+# links between stacked buffers among them, the first routed top stood at 19,123 violations
+# after the router's first pass (run 44), with 3,092 of them under the layers' rectangle-only
+# rule, which a wide wire breaks where it meets a narrow pin.
 proc widen_clock_nets {} {
-    global block clock_ndr
+    global block clock_ndr scale
     set wide 0
     if {![info exists clock_ndr] || !$clock_ndr} {
         return 0
     }
     foreach net [$block getNets] {
-        if {[string match clock_* [$net getName]]} {
-            if {[$net getNonDefaultRule] eq "NULL"} {
-                assign_ndr -ndr clock_double -net [$net getName]
-            }
-            incr wide
+        if {![string match clock_* [$net getName]]} {
+            continue
         }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($scale)}]
+        if {$span <= 20.0} {
+            continue
+        }
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr clock_double -net [$net getName]
+        }
+        incr wide
     }
     return $wide
 }
@@ -1013,7 +1032,7 @@ if {$clashes} {
 
 # every net of the script at the routing rule that its measurements assumed
 if {[info exists clock_ndr] && $clock_ndr} {
-    puts "clock: [widen_clock_nets] nets of the trunk, taps and SRAM trees at double width and spacing"
+    puts "clock: [widen_clock_nets] nets of the trunk, taps and SRAM trees longer than 20 um at double width and spacing"
 }
 
 # Supplies are joined here, since global_connect skips an instance once it is dont_touch:
