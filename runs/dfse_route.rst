@@ -669,3 +669,29 @@ misses and inserted 7,018 buffers, but setup on the routes fell from -193.5 to
 were legalized up to 69 um away. The repair is left out of the top's global
 route stage, and its slews are left to the ECO stage's repair on the
 extraction.
+
+Run 44 went on through make with no repair on global routes. Its first
+global routes had no overflow (8.9% of the resources in use, 8.5 minutes)
+and read -188.1 ps setup (TNS -27.4 ns) and -54.9 ps hold, with 119 slew
+misses. The worst setup path is the bank read into ``g_tile[2]``: the SRAM's
+clock came at 1,144.6 ps, and its read data crossed the bank band through an
+AO21x2 whose input wire took 273.6 ps. The worst hold path is a scan step from
+column 2's bank 2 registers into column 3's (review finding B3).
+
+Detailed routing of run 44 ran for 95 minutes on eight threads (peak 22.7 GB)
+and ended its first pass with 19,123 violations::
+
+    Viol/Layer     M2     M3     M4     M5     M6    (V2 to V6 and M7 fewer)
+    eolKeepOut   2879    467    547    230     51
+    Short        1321    407    382    446    339
+    Rect Only     864    312   1083    804     29
+    Metal Spacing 357    840    813    542     71
+    Recheck      2059   1268    553    326    182
+
+It then took 19 minutes for a fifth of its second pass, at 15,025, and was
+stopped. Run 32, the last routed top without the routing rule on the clock
+script's nets, ended clean in 47 minutes. The rule (double width and spacing)
+was on all 1,045 of the script's nets, among them the links between stacked
+pad buffers a row apart, and the layers' rectangle-only rule fails where a
+wide wire meets a narrow pin. The rule now applies only to the script's nets
+that span more than 20 um (run 46).
