@@ -695,3 +695,13 @@ was on all 1,045 of the script's nets, among them the links between stacked
 pad buffers a row apart, and the layers' rectangle-only rule fails where a
 wide wire meets a narrow pin. The rule now applies only to the script's nets
 that span more than 20 um (run 46).
+
+Run 46 repeated run 44 from its placement with the rule on the 112 script
+nets that span more than 20 um. Its clock tree stage read as run 44's (-70.7 ps
+setup, -27.7 ps hold, 14,680 hold buffers). Its first global routes, with no
+overflow, read -311.8 ps setup and -55.6 ps hold, with 153 pins over a limit.
+The bank read into ``g_tile[2]`` is again the worst path: an AO21x1 drives
+46.3 fF with 392.5 ps of slew, and the next gate takes 355.0 ps on its long
+input wire. Its detailed routing stood at 5,105 violations a fifth into its
+first pass, close to run 44's 5,447 at that point, so the rule on the clock
+nets is not the main cause of the violations.

@@ -97,6 +97,12 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
                   repair up to 30% of instances
 45     dfse       global route repair on the       groute   -340.4     --       -25.5   0          --     --
                   extracted wire load (10)
+44     dfse       global route, no repair          groute   -188.1     -27,436  -54.9   0          --     --
+44     dfse       detailed route, stopped in its   route    --         --       --      --         15,025 --
+                  second pass
+46     dfse       routing rule only on the clock   cts      -70.7      -1,002   -27.7   --         --     --
+                  script's nets over 20 um
+46     dfse       global route, no repair          groute   -311.8     -32,955  -55.6   0          --     --
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -142,6 +148,7 @@ on a tree (702634c).
 Run 43 is at 8806e6f's clock script, run 44 the top built by make at 8a7e9fe
 (clock tree stage) with the tile's views of run 37, and run 45 at 8a7e9fe's global
 route script on run 41's clock tree database (``dfse_route.rst``, eighth pass).
+Run 46 is the top by make at 329eaa5 from run 44's placement.
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

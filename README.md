@@ -23,26 +23,24 @@ fd52493, runs/dfse_tile_rebuild.rst).
 The top, and so the design, is **not signed off**. Its floorplan follows the
 tile (811.40 x 507.06 um, 20 um bank pin channels), its grid was designed again
 from the current it carries, and its own registers sit behind clock gates, but
-no top has been routed on this outline. The clock script now gives the clock
-gates taps of their own, which took the clock tree stage from -154.0 ps setup
-and -202.1 ps hold (run 36) to -94.5 ps and +6.5 ps (run 39), and gives every
-SRAM clock pin its own buffer and padding, which brought the SRAM pins of a
-column from 245 ps apart to 48 ps on global routes. The latest trial, run 41,
-reads -193.5 ps setup and -17.7 ps hold on its first global routes, with no
-overflow, before the repair that follows there (runs/dfse_route.rst, seventh
-pass). Those trials are incomplete: the sign-off's equivalence check found
-that the clock gates joining an SRAM group had been left without a clock
-since run 36, so 1,824 flops (the banks' write data and the decision buffers'
-read address) were not timed in runs 36 to 41. The script is fixed and now
-stops on any sink left without a clock. With every gate clocked (run 42) the
-clock tree stage's hold repair stops at its buffer limit with -56.6 ps left
-at the banks' write data registers, so the SRAM group trees, the third
-structure tried for the SRAM clocks, do not close either. The last routed top, run 28 on the
-earlier 179.28 um tile, keeps the top's sign-off record (runs/dfse_signoff.log):
-25 checks pass, and setup (-35.5 ps), hold (-94.5 ps at FF), slew, the port
-registers' clock spread and the static drop (3.05%) stay open on their pending
-rows. Release 1.0, a single `make signoff` from a clean checkout, has not been
-made.
+no top has been routed on this outline. The top is now built by make from
+synthesis (runs 44 and 46). Its clock script balances each SRAM group at its
+own root and measures its trees with their routing rule set and their delay
+buffers legalized, which brought the groups of a column from 177 ps apart to
+within one pad and every gate onto a tree. The clock tree stage ends at
+-70.7 ps setup and -27.7 ps hold after 14,680 hold buffers, and the first
+global routes, with no overflow, read -311.8 ps and -55.6 ps. The global
+route stage's repairs are left out on the top, since on global route
+parasitics they did not end (runs 39, 41 and 45), and its setup, hold and
+slew are left to the ECO stage on the extraction. Run 44's detailed routing
+stood at 19,123 violations after its first pass and was stopped; run 46, with
+the routing rule only on the clock script's long nets, was routing when these
+figures were written (runs/dfse_route.rst, eighth pass). The last routed top,
+run 28 on the earlier 179.28 um tile, keeps the top's sign-off record
+(runs/dfse_signoff.log): 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps
+at FF), slew, the port registers' clock spread and the static drop (3.05%)
+stay open on their pending rows. Release 1.0, a single `make signoff` from a
+clean checkout, has not been made.
 
 The RTL is frozen at commit 48fa2d0. Three changes followed, each with its
 reason (specification, RTL freeze): d265233 from the top's global route, c6877ff
@@ -61,14 +59,14 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 37 (fd52493), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; trials: -86.1 ps at the clock tree stage and -193.5 ps on first global routes before repair (run 41, without the 1,824 flops whose gates had no clock); last routed top -35.5 ps (run 28, earlier tile) | run 41 (348b9ec), run 28 (1943699) |
-| Hold, top | met at FF | not routed; trial with every gate clocked: -56.6 ps after 14,141 hold buffers at the clock tree stage, the repair's limit (run 42); runs 36 to 41 left 1,824 flops untimed; last routed top -94.5 ps (run 28) | run 42 (702634c), run 28 |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; built by make from synthesis (run 46): -70.7 ps at the clock tree stage, -311.8 ps on first global routes with no repair there (the bank read into `g_tile[2]`); last routed top -35.5 ps (run 28, earlier tile) | run 46 (329eaa5), run 28 (1943699) |
+| Hold, top | met at FF | not routed; -27.7 ps after 14,680 hold buffers at the clock tree stage and -55.6 ps on first global routes (run 46, every gate clocked); last routed top -94.5 ps (run 28) | run 46, run 28 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
 | SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 3.49% (run 28) | own level figures, tile of run 37, top of run 28 |
 | Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,200 flops behind 96 gates in its synthesized netlist at c6877ff, 16 gates on the copies of the beat since bf2fa5d | own level figures, tile of run 37; top synthesis |
-| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top trial: port register clock pins 1,052.2 to 1,074.8 ps at the clock tree stage (run 39); run 28 up to 150.6 ps from the mean | own level figures and sign-off clocks check on run 37; run 39 clock script; sign-off clocks check on run 28 |
+| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top: port register clock pins 1,017.8 to 1,063.0 ps, mean 1,040.8 ps, on the clock tree stage's estimate (run 46); run 28 up to 150.6 ps from the mean | own level figures and sign-off clocks check on run 37; run 46 clock script; sign-off clocks check on run 28 |
 | Tile outline | about 2:1, 58% at start, 17,500 to 18,200 um2 | 187.92 x 95.04 um die (17,860 um2, 1.98:1), 58.0% at start, 66.3% after the ECO | floorplan stage of run 33, level figures on run 37 |
 | Top outline | at most 445,000 um2, about 1.5:1, channels <= 10 um | 811.40 x 507.06 um (411,430 um2, 1.6:1, the reason in the specification), 9.9 um channels between tiles | floorplan stage of runs 34 to 36 |
 | Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37) | route and ECO stages |
@@ -82,8 +80,14 @@ are estimates.
 
 Figures here come from the commits named. The tile's sign-off build is run 37
 at fd52493 (its stages up to routing are those of run 33 at 28ec0e9). The
-commits since then change the top's clock script, the views, the documents,
-the benches and the records.
+commits since then change the top's flow and clock script, the views, the
+documents, the benches and the records. Two of them touch scripts that the
+tile's stages read (the clock tree stage's hold repair takes a level's own
+arguments, and the global route stage's repair can be left out by a level's
+setting); neither setting is made for the tile, so its commands are
+unchanged, but make will build the tile again from its clock tree stage. The
+top's run 46 used the tile's views of run 37 as built, and CI passed at
+97f4cc1 (10 of 10, 34 minutes on three threads a lane).
 
 Closed:
 - Specification, interface, integration notes and design review (doc/), with
@@ -124,27 +128,27 @@ Open (signoff/pending lists the sign-off items with their figures):
   The last routed top (run 28, on the 179.28 um tile) missed setup by 35.5 ps
   and hold at FF by 94.5 ps, with 725 slew misses, port register clock spread
   of 150.6 ps and a static drop of 3.05%.
-- The top's clock structure (runs/dfse_route.rst, sixth and seventh passes).
-  Gate taps (run 39) balance gated and ungated flops and bring hold to +6.5 ps
-  at the clock tree stage, but one gate sets the padding of every tree (about
-  1,068 ps at SS, review finding G2). SRAM pins with buffers of their own
-  (run 41) come within 48 ps of each other in a column on global routes. The
-  bank read into the tiles (-193.5 ps on run 41's first global routes, before
-  repair, small gates driving long wires), the decision buffers' read
-  address, `sample_valid` into the word gates (-49.8 ps at the clock tree
-  stage, C3) and the feeder's `running` into the banks' write address are the
-  worst paths. The top's insertion is not yet cut to what the tiles' 276 to
-  354 ps forces.
-- Runs 36 to 41 left 4 to 21 clock gates without a clock, so their figures
-  leave out 1,824 flops and the write data into the banks. With the fix
-  (702634c) the clock tree stage of run 42 stops its hold repair at the
-  buffer limit, -56.6 ps at the banks' write data registers, and ends setup at
-  -92.6 ps. Leaf trees of fixed shape (run 34), SRAM group trees (runs 35 to
-  39) and group trees with the SRAM pins on buffers of their own (runs 40 to
-  42) have all missed; the next structure is open.
-- The global route stage's electrical repair on the top was stopped before it
-  ended in runs 35, 36, 39 and 41 (run 39 after 76 minutes in its first pass),
-  so no top trial has a repaired global route on this outline.
+- Detailed routing of the top. Run 44 stood at 19,123 violations after its
+  first pass (95 minutes on eight threads), spread over M2 to M6; run 32, the
+  last top routed clean, took 47 minutes. With the routing rule taken off the
+  clock script's short nets, run 46 was at 5,105 violations a fifth into its
+  first pass, much as run 44 had been, so the rule is not the main cause.
+- The top's setup. The bank read into the tiles is the worst path (-311.8 ps
+  on run 46's first global routes): the SRAM's clock comes about 1,160 ps late
+  at SS, and the read data crosses the bank band over long wires driven by
+  small gates. `sample_valid` into the word gates (-70.7 ps at the clock tree
+  stage, C3) and the feeder's `running` into the banks' write address follow.
+- The top's clock structure (runs/dfse_route.rst, sixth to eighth passes).
+  Insertion is about 1,040 ps at SS, set by the SRAM groups and the latest
+  gates, and is not cut to what the tiles' 276 to 354 ps forces. Every path
+  between two trees pays the derate on the part they do not share, so hold
+  needs 14,680 buffers at the clock tree stage, most of them on the sample
+  inputs. Review findings B1 and B3 to B5 on the group balancing are open.
+- The global route stage makes no repair on the top: on global route
+  parasitics the electrical repair did not end its first pass in 76 minutes
+  (runs 39 and 41) and the setup repair its first iteration in 20 (run 45),
+  and the electrical repair on the placement estimate made setup worse by
+  147 ps (run 45). Slew, hold and setup are left to the ECO stage.
 - The new grid reads 0.65% in OpenROAD's analysis with the tiles' current drawn
   at the middle of their pins, as the sign-off's run did, and 0.21% with the
   current spread. It has not been through the sign-off's ir check, and review
