@@ -432,9 +432,10 @@ specification and the test or run that covers it. Bench runs are named by their
      - Same review. With a nonzero ``sram_clock_lead`` the groups' flops, not
        only their SRAM pins, would be padded to come early.
      - low
-     - None. The lead is 0 in the top's settings, so the case cannot arise
-       today.
-     - The top's settings (``sram_clock_lead 0.0``).
+     - The groups' registers are balanced to the mean with the other trees,
+       and only the SRAM pins are padded to come early.
+     - Run 47, with a lead of 60 ps: SRAM pins 970.0 to 994.5 ps against a
+       mean of 1,040.8 ps at the port registers.
    * - B3
      - Same review. Groups are equalized at SS with delay buffers against
        differences that are mostly wire, so they part again at FF, and the

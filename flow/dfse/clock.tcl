@@ -615,13 +615,14 @@ puts [format "clock: tile insertion %.1f to %.1f ps, %.1f counted" $tile_least $
 # its driver: a scan step from bank 3's write data registers at 808 ps to bank 1's at 1,105 ps
 # missed hold by 196.3 ps before repair, and the repair stopped at its buffer limit (run 42).
 set balanced_nets [concat $tap_nets $north_nets $channel_nets $bank_nets $port_nets $tile_nets $gate_nets]
-# An SRAM tree counts sram_clock_lead ps later than it is, so that it is padded to arrive that
-# much ahead of the flops. That early clock adds to the hold margin of the bank writes and to the
-# setup margin of the bank reads into the tiles, and takes it from the write address paths.
+# The SRAM pins are padded to sram_clock_lead ps ahead of the mean of the trees, below. That
+# early clock adds to the hold margin of the bank writes and to the setup margin of the bank
+# reads into the tiles, and takes it from the paths into the banks. The groups' registers are
+# balanced to the mean like every other tree.
 if {![info exists sram_clock_lead]} {
     set sram_clock_lead 0.0
 }
-set offsets [concat [lrepeat 12 0.0] [lrepeat [llength $bank_nets] $sram_clock_lead] [lrepeat 4 0.0] [lrepeat 4 $tile_insertion] [lrepeat 4 0.0]]
+set offsets [concat [lrepeat 12 0.0] [lrepeat [llength $bank_nets] 0.0] [lrepeat 4 0.0] [lrepeat 4 $tile_insertion] [lrepeat 4 0.0]]
 proc sink_mean {names} {
     set total 0.0
     foreach name $names {

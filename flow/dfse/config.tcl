@@ -72,7 +72,12 @@ set hold_margin 10
 # the mean arrival.
 set hold_repair_args {-max_buffer_percent 30}
 set clock_ndr 1
-set sram_clock_lead 0.0
+# The banks' data pins need 50 ps of hold, and with their clocks at the mean the clock tree
+# stage put most of its 14,680 hold buffers around them, 1,300 in some 100 um squares of the
+# bank band (run 46), while the bank read into the tiles is the worst setup path. The SRAM
+# clocks come this much ahead of the flops. At 60 ps the stage needed 11,981 hold buffers and
+# ended hold at +0.2 ps, against 14,680 and -27.7 ps, with setup unchanged (run 47).
+set sram_clock_lead 60.0
 
 # Slews were repaired to the limit and then grew past it on routed wires (656 pins at SS in
 # run 32), so the repair aims 20% under the limits. The global router leaves long nets on M2
