@@ -705,3 +705,25 @@ The bank read into ``g_tile[2]`` is again the worst path: an AO21x1 drives
 input wire. Its detailed routing stood at 5,105 violations a fifth into its
 first pass, close to run 44's 5,447 at that point, so the rule on the clock
 nets is not the main cause of the violations.
+
+Run 46's first pass stood at 10,512 violations halfway, against run 44's
+11,376. Its clock tree stage had put its 14,682 hold buffers mostly in the
+bank band, up to 1,312 in one 100 um square, around the banks' data pins,
+which need 50 ps of hold and were clocked at the mean of the trees. Run 47
+(trial, from the same placement) clocks the SRAMs 60 ps ahead of the flops,
+with the groups' registers balanced to the mean (review finding B2)::
+
+    run 46  SRAM pins 1,031.1 to 1,056.3 ps   6,049 hold endpoints  TNS -93.7 ns
+    run 47  SRAM pins   970.0 to   994.5 ps   4,762 hold endpoints  TNS -79.1 ns
+
+==========================  ===========  ===========
+Clock tree stage            Run 46       Run 47
+==========================  ===========  ===========
+Hold buffers                14,680       11,981
+Setup WNS, ps               -70.7        -70.7
+Setup TNS, ns               -1.0         -0.85
+Hold WNS, ps                -27.7        +0.2
+==========================  ===========  ===========
+
+The lead is now in the committed settings. Run 46's routing and run 47's
+global route had not ended when this record was written.

@@ -103,6 +103,8 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 46     dfse       routing rule only on the clock   cts      -70.7      -1,002   -27.7   --         --     --
                   script's nets over 20 um
 46     dfse       global route, no repair          groute   -311.8     -32,955  -55.6   0          --     --
+47     dfse       SRAM clocks 60 ps ahead (trial   cts      -70.7      -850     +0.2    --         --     --
+                  on run 44's placement)
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -148,7 +150,8 @@ on a tree (702634c).
 Run 43 is at 8806e6f's clock script, run 44 the top built by make at 8a7e9fe
 (clock tree stage) with the tile's views of run 37, and run 45 at 8a7e9fe's global
 route script on run 41's clock tree database (``dfse_route.rst``, eighth pass).
-Run 46 is the top by make at 329eaa5 from run 44's placement.
+Run 46 is the top by make at 329eaa5 from run 44's placement, and run 47 a
+trial at 7a1fbf3's clock script from the same placement, outside make.
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

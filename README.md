@@ -35,7 +35,10 @@ parasitics they did not end (runs 39, 41 and 45), and its setup, hold and
 slew are left to the ECO stage on the extraction. Run 44's detailed routing
 stood at 19,123 violations after its first pass and was stopped; run 46, with
 the routing rule only on the clock script's long nets, was routing when these
-figures were written (runs/dfse_route.rst, eighth pass). The last routed top,
+figures were written (runs/dfse_route.rst, eighth pass). Clocking the SRAMs
+60 ps ahead of the flops closes hold at the clock tree stage (+0.2 ps) with
+11,981 hold buffers instead of 14,680 (run 47, a trial from the same
+placement), and is now in the settings. The last routed top,
 run 28 on the earlier 179.28 um tile, keeps the top's sign-off record
 (runs/dfse_signoff.log): 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps
 at FF), slew, the port registers' clock spread and the static drop (3.05%)
@@ -60,7 +63,7 @@ are estimates.
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 37 (fd52493), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
 | Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; built by make from synthesis (run 46): -70.7 ps at the clock tree stage, -311.8 ps on first global routes with no repair there (the bank read into `g_tile[2]`); last routed top -35.5 ps (run 28, earlier tile) | run 46 (329eaa5), run 28 (1943699) |
-| Hold, top | met at FF | not routed; -27.7 ps after 14,680 hold buffers at the clock tree stage and -55.6 ps on first global routes (run 46, every gate clocked); last routed top -94.5 ps (run 28) | run 46, run 28 |
+| Hold, top | met at FF | not routed; -27.7 ps after 14,680 hold buffers at the clock tree stage and -55.6 ps on first global routes (run 46, every gate clocked); +0.2 ps after 11,981 buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 47, trial); last routed top -94.5 ps (run 28) | run 46, run 47 (7a1fbf3), run 28 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
@@ -142,8 +145,9 @@ Open (signoff/pending lists the sign-off items with their figures):
   Insertion is about 1,040 ps at SS, set by the SRAM groups and the latest
   gates, and is not cut to what the tiles' 276 to 354 ps forces. Every path
   between two trees pays the derate on the part they do not share, so hold
-  needs 14,680 buffers at the clock tree stage, most of them on the sample
-  inputs. Review findings B1 and B3 to B5 on the group balancing are open.
+  needs 11,981 buffers at the clock tree stage even with the SRAM clocks
+  60 ps ahead (run 47), most of them in the bank band. Review findings B1 and
+  B3 to B5 on the group balancing are open.
 - The global route stage makes no repair on the top: on global route
   parasitics the electrical repair did not end its first pass in 76 minutes
   (runs 39 and 41) and the setup repair its first iteration in 20 (run 45),
