@@ -725,5 +725,7 @@ Setup TNS, ns               -1.0         -0.85
 Hold WNS, ps                -27.7        +0.2
 ==========================  ===========  ===========
 
-The lead is now in the committed settings. Run 46's routing and run 47's
-global route had not ended when this record was written.
+The lead is now in the committed settings. Run 47's first global routes
+read -195.8 ps setup (TNS -29.5 ns) and -41.8 ps hold before any repair,
+against run 46's -311.8 ps and -55.6 ps; their overflow and electrical report
+were not read. Run 46's routing had not ended when this record was written.

@@ -105,6 +105,7 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 46     dfse       global route, no repair          groute   -311.8     -32,955  -55.6   0          --     --
 47     dfse       SRAM clocks 60 ps ahead (trial   cts      -70.7      -850     +0.2    --         --     --
                   on run 44's placement)
+47     dfse       global route, no repair          groute   -195.8     -29,456  -41.8   --         --     --
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging

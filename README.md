@@ -38,7 +38,8 @@ the routing rule only on the clock script's long nets, was routing when these
 figures were written (runs/dfse_route.rst, eighth pass). Clocking the SRAMs
 60 ps ahead of the flops closes hold at the clock tree stage (+0.2 ps) with
 11,981 hold buffers instead of 14,680 (run 47, a trial from the same
-placement), and is now in the settings. The last routed top,
+placement), and its first global routes read -195.8 ps setup and -41.8 ps
+hold; the lead is now in the settings. The last routed top,
 run 28 on the earlier 179.28 um tile, keeps the top's sign-off record
 (runs/dfse_signoff.log): 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps
 at FF), slew, the port registers' clock spread and the static drop (3.05%)
