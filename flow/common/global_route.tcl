@@ -16,9 +16,13 @@ set_dont_use $place_dont_use
 set reports $out/reports
 file mkdir $reports
 
-# first route, whose congestion and paths decide whether detailed routing starts
+# first route, whose congestion and paths decide whether detailed routing starts; a level may
+# add its own arguments (groute_args)
+if {![info exists groute_args]} {
+    set groute_args {}
+}
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+global_route {*}$groute_args -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -87,6 +87,13 @@ set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 120}
 
 # global route
 set route_adjustments {M2-M7 0.25}
+# The router's layer assignment left long nets on M2 and M3 (about 40 ohm/um): the bank read
+# into g_tile[2] crossed the bank band through an AO21x1 driving 47.4 fF at 402 ps of slew, and
+# the first routes read -211.1 ps setup, TNS -30.4 ns and -39.0 ps hold (run 48). With the
+# resistance-aware assignment the same clock tree database read -34.5 ps, TNS -1.2 ns and
+# -23.7 ps, with no overflow and 4% less wire; its routing took 38.5 minutes on four threads,
+# against 10.5 on eight (run 49).
+set groute_args {-resistance_aware}
 # The electrical repair on global routes took 14 minutes for the first 22,000 of the top's
 # 61,000 nets (run 27), and it was left out. Without it a trial at 58% read 446 slew misses on
 # global routes, mostly repair buffers driving long wires. On the global routes' parasitics the
