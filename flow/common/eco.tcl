@@ -154,6 +154,117 @@ proc repair_clock_pins {} {
     return $changed
 }
 
+# Clock pins still over the mark on a leaf net. The top's trees left 246 register and macro
+# clock pins over 50 ps at SS on 70 leaf nets, up to 97 ps on flops and 89 ps on SRAMs, on its
+# global route parasitics (run 50), against the specification's 60 ps at TT. A leaf net whose
+# driver is smaller than the largest clock buffer gets the largest; a net whose driver is
+# already that size is split, and its loads beyond the median distance from the driver go to a
+# copy of the driver, fed from the same net and placed at their centroid, so that each keeps
+# the number of buffers from the root. Their arrivals move by the change in load and wire, and
+# the hold and setup repairs below follow. Returns the nets that changed.
+proc repair_clock_leaves {} {
+    global clock_pin_slew clock_buffers
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set largest [lindex $clock_buffers end]
+    set leaves [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_pin_slew} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                dict set leaves [$net getName] [list $net [$iterm getInst]]
+            }
+        }
+    }
+    set changed {}
+    set sized 0
+    set split 0
+    dict for {name entry} $leaves {
+        lassign $entry net driver
+        set master [[$driver getMaster] getName]
+        set index [lsearch -exact $clock_buffers $master]
+        # the clock script marks its own buffers and nets dont_touch for the repairs; this change
+        # is made here on purpose, and the marks are put back after it
+        set touch [list [$driver isDoNotTouch] [$net isDoNotTouch]]
+        $driver setDoNotTouch 0
+        $net setDoNotTouch 0
+        if {$index >= 0 && $master ne $largest} {
+            $driver swapMaster [$db findMaster $largest]
+            incr sized
+            puts "eco: clock leaf $name, driver [$driver getName] from $master to $largest"
+        } else {
+            set input {}
+            set output {}
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input $iterm
+                } elseif {[$iterm isOutputSignal]} {
+                    set output $iterm
+                }
+            }
+            lassign [$output getAvgXY] ok dx dy
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $output} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+            }
+            if {[llength $loads] < 2} {
+                puts "eco: clock leaf $name, one load on the largest driver [$driver getName], left"
+                $driver setDoNotTouch [lindex $touch 0]
+                $net setDoNotTouch [lindex $touch 1]
+                continue
+            }
+            set loads [lsort -real -index 0 $loads]
+            set far [lrange $loads [expr {[llength $loads] / 2}] end]
+            set sx 0
+            set sy 0
+            foreach load $far {
+                set sx [expr {$sx + [lindex $load 1]}]
+                set sy [expr {$sy + [lindex $load 2]}]
+            }
+            set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+            $copy setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block "${name}_split"]
+            $copy_net setSigType CLOCK
+            set parent [$input getNet]
+            set parent_touch [$parent isDoNotTouch]
+            $parent setDoNotTouch 0
+            foreach iterm [$copy getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $parent
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $copy_net
+                }
+            }
+            foreach load $far {
+                set iterm [lindex $load 3]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            dict set changed $name $net
+            dict set changed [$copy_net getName] $copy_net
+            dict set changed [[$input getNet] getName] [$input getNet]
+            incr split
+            $parent setDoNotTouch $parent_touch
+            $copy setDoNotTouch [lindex $touch 0]
+            $copy_net setDoNotTouch [lindex $touch 1]
+            puts "eco: clock leaf $name, [llength $far] of [llength $loads] loads to [$copy getName]"
+        }
+        $driver setDoNotTouch [lindex $touch 0]
+        $net setDoNotTouch [lindex $touch 1]
+    }
+    puts "eco: [dict size $leaves] clock leaf nets over $clock_pin_slew ps, $sized drivers sized up, $split split"
+    return $changed
+}
+
 # swaps
 # The setup repair is made with threshold swaps only, and this session is thrown away. The
 # global router is opened because a swap calls it back (SIGSEGV in addDirtyNet without it),
@@ -232,11 +343,19 @@ if {$step eq "repair"} {
     global_route -start_incremental
     # after the incremental router is opened, so that it routes the moved pins' nets again
     set clock_changed [repair_clock_pins]
+    set clock_changed [dict merge $clock_changed [repair_clock_leaves]]
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 5
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 5
     repair_timing -setup -setup_margin 2 -repair_tns 100 {*}$setup_repair_args
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $clock_pin_slew} {
+            incr over
+        }
+    }
+    puts "eco: $over clock pins over $clock_pin_slew ps after the repair, on this session's estimate of the changed nets"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
