@@ -729,3 +729,87 @@ The lead is now in the committed settings. Run 47's first global routes
 read -195.8 ps setup (TNS -29.5 ns) and -41.8 ps hold before any repair,
 against run 46's -311.8 ps and -55.6 ps; their overflow and electrical report
 were not read. Run 46's routing had not ended when this record was written.
+
+Ninth pass: resistance-aware layer assignment (runs 48 to 50)
+--------------------------------------------------------------
+
+Run 48 is the top by make (a5bd802) from run 44's placement, with the SRAM
+clocks 60 ps ahead. Its clock tree stage repeated run 47's figures at eight
+threads: SRAM pins 970.0 to 994.5 ps, port register clock pins 1,017.8 to
+1,063.0 ps (mean 1,040.8 ps), 11,981 hold buffers, -70.71 ps setup, +0.21 ps
+hold and TNS -0.84 ns. Its first global routes, with no overflow and 9.0% of
+the resources in use, read -211.1 ps setup (TNS -30.4 ns) and -39.0 ps hold.
+The worst path is again the bank read into ``g_tile[2]``::
+
+    g_tile[2].u_sample_read.read_bank[0]_reg    clock at 1,067.6 ps
+    _30747_/Y  AO21x1     47.4 fF   402.3 ps slew    96.9 ps
+    _30750_/Y  AO21x2     28.6 fF   145.8 ps slew   306.5 ps
+    g_tile[2].u_tile/rd_data[55]                arrival 2,071.0 ps
+    slack                                       -211.1 ps
+
+The read data's mux gates stand beside each bank's pins, and the nets between
+them cross the bank band. The router's layer assignment left such nets on M2
+and M3, at about 40 ohm/um, where the 0.40 fF/um of a 100 um wire and its
+resistance take a small gate's output to 400 ps of slew. The router also has
+a resistance-aware assignment (``global_route -resistance_aware``), which
+weighs a net's wire resistance when it picks layers. Run 49 routed run 48's
+clock tree database again with it, outside make at four threads, and nothing
+else changed:
+
+==========================  ===========  ===========
+First global routes         Run 48       Run 49
+==========================  ===========  ===========
+Setup WNS, ps               -211.1       -34.5
+Setup TNS, ns               -30.4        -1.19
+Hold WNS, ps                -39.0        -23.7
+Overflow                    0            0
+Wire, um                    2,094,903    2,017,982
+Routing time                10.5 min     38.5 min
+                            (8 threads)  (4 threads)
+==========================  ===========  ===========
+
+The same routing in a trial script at eight threads gave the same three slacks
+to the hundredth of a ps (-34.53, -23.68, -1,191.64), so its result does not
+depend on the thread count. The assignment is now the top's setting
+(``groute_args``, 1401fc0), and run 49's database, made by the same command, was
+put in place as the stage's product for make, which routed it. The remaining
+worst paths on the first routes are ``sample_valid`` into the word gates'
+enables (-34.5 ps, review finding C3), the feeder's ``target_engine`` into its
+``tile_busy`` (-27.8 ps), the decision buffers' read pointers into their SRAMs
+(-25.9 ps) and the bank read into ``g_tile[4]`` (-25.6 ps).
+
+Run 48's detailed routing, on the first assignment, stood at 11,558
+violations at 60% of its first pass after 42 minutes (run 44: 12,485), and
+was stopped for run 49's.
+
+Run 50 tried the ECO stage's swap and repair steps on run 49's database, with
+its global route parasitics written as SPEF in place of the extraction and
+no routing, to see what the stage can do on the top and how long it takes.
+The swaps took 2 minutes and the repair 4, at four threads:
+
+===========================  ========  ===========  =============
+Step                         WNS, ps   TNS, ps      Hold WNS, ps
+===========================  ========  ===========  =============
+Before (this SPEF)           -31.6     -364.7       -22.6
+58 threshold swaps           -31.6     -77.3        -22.6
+Slew repair (51 buffers),    -25.6     -50.3        +3.4
+hold (243 buffers), setup
+===========================  ========  ===========  =============
+
+Four endpoints stay failing, all the word gates' enables behind
+``sample_valid``: the input's budget runs from the port registers' clock at
+994.3 ps, and the gate's own clock comes at 570.9 ps, a gate and a subtree
+ahead of its flops, with 79.4 ps of setup on the ICGx1's enable. No repair of
+the data path closes that (finding C3). The repair changed 556 nets.
+
+The same session counted 246 register and macro clock pins over 50 ps of
+slew at SS on 70 leaf nets, up to 103.3 ps at the tiles' clock pins (two
+tiles, 26.7 fF each, on one BUFx12), 97.2 ps at bank write data registers and
+89.2 ps at SRAM clock pins on their BUFx4 trims. The specification allows
+60 ps at TT, and TT slews sit only about 5% under SS ones. The ECO stage moved
+only pins on trunk nets. It now also gives a leaf net's driver the largest
+clock buffer, or splits a net whose driver is already that size by distance
+from the driver, with the copy fed from the same net (d1ce259). On run 50's
+database that sized 40 drivers up and split 30 nets, with setup and hold as
+before (-25.6 ps, +3.4 ps) and 887 nets changed. Whether the slews then meet
+the limit is read on the next extraction.

@@ -106,6 +106,12 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 47     dfse       SRAM clocks 60 ps ahead (trial   cts      -70.7      -850     +0.2    --         --     --
                   on run 44's placement)
 47     dfse       global route, no repair          groute   -195.8     -29,456  -41.8   --         --     --
+48     dfse       run 47's clock tree by make      cts      -70.7      -844     +0.2    --         --     202,253 (50%)
+48     dfse       global route, no repair          groute   -211.1     -30,430  -39.0   0          --     --
+49     dfse       resistance-aware layer           groute   -34.5      -1,192   -23.7   0          --     --
+                  assignment, on run 48's tree
+50     dfse       ECO swaps and repair on run      eco (11) -25.6      -50      +3.4    --         --     --
+                  49's global route parasitics
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -131,6 +137,9 @@ write data registers; setup at the end of the first setup repair.
 (``dfse_route.rst``, eighth pass).
 (10) On run 41's clock tree database, after the electrical repair and the
 incremental route, before the setup repair.
+(11) Trial: the ECO stage's swap and repair steps, each in its own session, on
+run 49's global route database with its global route parasitics as SPEF in
+place of the extraction, and no routing; figures are the repair step's own.
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
@@ -153,6 +162,12 @@ Run 43 is at 8806e6f's clock script, run 44 the top built by make at 8a7e9fe
 route script on run 41's clock tree database (``dfse_route.rst``, eighth pass).
 Run 46 is the top by make at 329eaa5 from run 44's placement, and run 47 a
 trial at 7a1fbf3's clock script from the same placement, outside make.
+Run 48 is the top by make at a5bd802 from the same placement, its detailed
+routing stopped at 60% of its first pass; run 49 is 1401fc0's global route
+stage on run 48's clock tree database, run at four threads outside make and
+routed by make (the same routing at eight threads, in a trial script, gave the
+same slacks); run
+50 is a trial of the ECO stage at 1401fc0 (``dfse_route.rst``, ninth pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

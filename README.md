@@ -23,23 +23,22 @@ fd52493, runs/dfse_tile_rebuild.rst).
 The top, and so the design, is **not signed off**. Its floorplan follows the
 tile (811.40 x 507.06 um, 20 um bank pin channels), its grid was designed again
 from the current it carries, and its own registers sit behind clock gates, but
-no top has been routed on this outline. The top is now built by make from
-synthesis (runs 44 and 46). Its clock script balances each SRAM group at its
-own root and measures its trees with their routing rule set and their delay
-buffers legalized, which brought the groups of a column from 177 ps apart to
-within one pad and every gate onto a tree. The clock tree stage ends at
--70.7 ps setup and -27.7 ps hold after 14,680 hold buffers, and the first
-global routes, with no overflow, read -311.8 ps and -55.6 ps. The global
-route stage's repairs are left out on the top, since on global route
-parasitics they did not end (runs 39, 41 and 45), and its setup, hold and
-slew are left to the ECO stage on the extraction. Run 44's detailed routing
-stood at 19,123 violations after its first pass and was stopped; run 46, with
-the routing rule only on the clock script's long nets, was routing when these
-figures were written (runs/dfse_route.rst, eighth pass). Clocking the SRAMs
-60 ps ahead of the flops closes hold at the clock tree stage (+0.2 ps) with
-11,981 hold buffers instead of 14,680 (run 47, a trial from the same
-placement), and its first global routes read -195.8 ps setup and -41.8 ps
-hold; the lead is now in the settings. The last routed top,
+no top has been routed on this outline yet. The top is built by make from
+synthesis (runs 44, 46 and 48). Its clock script balances each SRAM group at
+its own root, measures its trees with their routing rule set and their delay
+buffers legalized, and clocks the SRAMs 60 ps ahead of the flops; the clock
+tree stage ends at -70.7 ps setup and +0.2 ps hold after 11,981 hold buffers
+(run 48). The global router's default layer assignment left the long nets
+across the bank band on M2 and M3, and the first global routes read -211.1 ps
+setup and -39.0 ps hold (run 48); with its resistance-aware assignment they
+read -34.5 ps and -23.7 ps, TNS -1.2 ns instead of -30.4 ns, with no overflow
+(run 49, 1401fc0). The global route stage makes no repair on the top, and its
+setup, hold and slew are left to the ECO stage on the extraction: tried on
+run 49's global route parasitics in place of the extraction, its swap and
+repair steps end at -25.6 ps setup, all four misses at the word gates' enables
+behind `sample_valid` (review finding C3), and +3.4 ps hold (run 50). Run 49's
+detailed routing was running when these figures were written
+(runs/dfse_route.rst, ninth pass). The last routed top,
 run 28 on the earlier 179.28 um tile, keeps the top's sign-off record
 (runs/dfse_signoff.log): 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps
 at FF), slew, the port registers' clock spread and the static drop (3.05%)
@@ -63,8 +62,8 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 37 (fd52493), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; built by make from synthesis (run 46): -70.7 ps at the clock tree stage, -311.8 ps on first global routes with no repair there (the bank read into `g_tile[2]`); last routed top -35.5 ps (run 28, earlier tile) | run 46 (329eaa5), run 28 (1943699) |
-| Hold, top | met at FF | not routed; -27.7 ps after 14,680 hold buffers at the clock tree stage and -55.6 ps on first global routes (run 46, every gate clocked); +0.2 ps after 11,981 buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 47, trial); last routed top -94.5 ps (run 28) | run 46, run 47 (7a1fbf3), run 28 |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; built by make from synthesis: -70.7 ps at the clock tree stage (run 48), -34.5 ps on first global routes with the resistance-aware layer assignment and no repair there (run 49; -211.1 ps without it, run 48), -25.6 ps after the ECO stage's repair tried on those routes' parasitics (run 50, the word gates' enables, C3); last routed top -35.5 ps (run 28, earlier tile) | runs 48 (a5bd802), 49 (1401fc0), 50 (d1ce259), run 28 (1943699) |
+| Hold, top | met at FF | not routed; +0.2 ps after 11,981 hold buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 48), -23.7 ps on first global routes (run 49), +3.4 ps after the ECO stage's repair tried on their parasitics (run 50, 243 buffers); last routed top -94.5 ps (run 28) | runs 48, 49, 50, run 28 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
@@ -89,8 +88,11 @@ documents, the benches and the records. Two of them touch scripts that the
 tile's stages read (the clock tree stage's hold repair takes a level's own
 arguments, and the global route stage's repair can be left out by a level's
 setting); neither setting is made for the tile, so its commands are
-unchanged, but make will build the tile again from its clock tree stage. The
-top's run 46 used the tile's views of run 37 as built, and CI passed at
+unchanged, but make will build the tile again from its clock tree stage. Two
+later ones touch the global route stage (a level's own router arguments, none
+for the tile) and the ECO stage (clock leaf nets over the slew mark, none in
+the tile's last ECO). The top's runs 44 to 49 used the tile's views of run 37
+as built (make -o on each of the tile's views and its GDS), and CI passed at
 97f4cc1 (10 of 10, 34 minutes on three threads a lane).
 
 Closed:
@@ -133,15 +135,25 @@ Open (signoff/pending lists the sign-off items with their figures):
   and hold at FF by 94.5 ps, with 725 slew misses, port register clock spread
   of 150.6 ps and a static drop of 3.05%.
 - Detailed routing of the top. Run 44 stood at 19,123 violations after its
-  first pass (95 minutes on eight threads), spread over M2 to M6; run 32, the
-  last top routed clean, took 47 minutes. With the routing rule taken off the
-  clock script's short nets, run 46 was at 5,105 violations a fifth into its
-  first pass, much as run 44 had been, so the rule is not the main cause.
-- The top's setup. The bank read into the tiles is the worst path (-311.8 ps
-  on run 46's first global routes): the SRAM's clock comes about 1,160 ps late
-  at SS, and the read data crosses the bank band over long wires driven by
-  small gates. `sample_valid` into the word gates (-70.7 ps at the clock tree
-  stage, C3) and the feeder's `running` into the banks' write address follow.
+  first pass (95 minutes on eight threads) and was stopped 19 minutes into
+  its second, at 15,025. The tile's own routing ends its first pass at a
+  similar count (16,594) and converges in three more, so the count alone does
+  not show a fault; the top's first pass takes about six times as long as
+  the tile's. Run 49 is the first top on this outline routed to the end of
+  its detailed routing (runs/dfse_route.rst, ninth pass).
+- The top's setup. With the resistance-aware layer assignment the bank read
+  into the tiles is no longer the worst path on the first global routes
+  (-25.6 ps in `g_tile[4]`, against -211.1 ps without it). `sample_valid` into
+  the word gates' enables (-34.5 ps, C3) stays after the ECO stage's repair in
+  the trial on global route parasitics (-25.6 ps, run 50): the gates' clock
+  comes 420 ps ahead of the port registers' that the input's budget follows,
+  and only a change of the clock structure or of the RTL closes it.
+- Clock pin slews at the top. On run 49's global route parasitics, 246 clock
+  pins exceed 50 ps at SS on 70 leaf nets, up to 103 ps at the tiles' clock
+  pins (two tiles on one buffer) and 89 ps at SRAM clock pins; the
+  specification allows 60 ps at TT. The ECO stage now sizes those nets'
+  drivers up or splits the nets (run 50); the figure on an extraction is not
+  yet measured.
 - The top's clock structure (runs/dfse_route.rst, sixth to eighth passes).
   Insertion is about 1,040 ps at SS, set by the SRAM groups and the latest
   gates, and is not cut to what the tiles' 276 to 354 ps forces. Every path
@@ -153,7 +165,10 @@ Open (signoff/pending lists the sign-off items with their figures):
   parasitics the electrical repair did not end its first pass in 76 minutes
   (runs 39 and 41) and the setup repair its first iteration in 20 (run 45),
   and the electrical repair on the placement estimate made setup worse by
-  147 ps (run 45). Slew, hold and setup are left to the ECO stage.
+  147 ps (run 45). Slew, hold and setup are left to the ECO stage, whose
+  swap and repair steps took 2 and 4 minutes on global route parasitics
+  (run 50); its rerouting of the changed nets on a routed top of this outline
+  has not run.
 - The new grid reads 0.65% in OpenROAD's analysis with the tiles' current drawn
   at the middle of their pins, as the sign-off's run did, and 0.21% with the
   current spread. It has not been through the sign-off's ir check, and review
