@@ -265,6 +265,81 @@ proc repair_clock_leaves {} {
     return $changed
 }
 
+# Clock gates whose enable misses setup. A gate's clock comes a gate and a subtree ahead of its
+# flops, and the ICGx1 that the RTL names drives the wire to its tree's root: at the top's word
+# gates behind sample_valid that hop took 169 ps at SS, and their enables still missed by
+# 25.6 ps after every other repair (run 50, review finding C3). Such a gate gets a stronger
+# gate of its threshold flavour, and its clock pin as many delay buffers as that saves at its
+# tree's root, so that its flops keep their arrival and the enable gains the difference.
+# Returns the nets that changed.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc repair_gate_enables {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
+    set changed {}
+    set repaired 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^ICGx1_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+            continue
+        }
+        set name [string map {\\ ""} [$inst getName]]
+        set enable [sta::find_pin $name/ENA]
+        set slack [get_property $enable slack_max]
+        if {![string is double -strict $slack] || $slack >= 0} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        set gated [[$inst findITerm GCLK] getNet]
+        set roots {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend roots [sta::find_pin [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set before [mean_arrival $roots]
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_$vt]
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch $touch
+        set saved [expr {$before - [mean_arrival $roots]}]
+        # Pads go in one at a time at the gate's clock pin, until the root is back within half a
+        # pad of where it was; a pad at a gate's clock pin gives less than its nominal delay.
+        set feed [$clock getNet]
+        dict set changed [$feed getName] $feed
+        dict set changed [$gated getName] $gated
+        lassign [$inst getLocation] x y
+        set count 0
+        while {[mean_arrival $roots] < $before - 7.0 && $count < 10} {
+            set pad_net [odb::dbNet_create $block "[$inst getName]_enable_pad_${count}_net"]
+            $pad_net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $pad_master "[$inst getName]_enable_pad_$count"]
+            $buffer setOrigin $x $y
+            $buffer setPlacementStatus PLACED
+            set first [$clock getNet]
+            $clock disconnect
+            [$buffer findITerm A] connect $first
+            [$buffer findITerm Y] connect $pad_net
+            $clock connect $pad_net
+            dict set changed [$pad_net getName] $pad_net
+            incr count
+        }
+        incr repaired
+        puts [format "eco: clock gate %s, enable at %.1f ps, ICGx3 saves %.1f ps at its tree's root, %d pads, root %.1f ps against %.1f, enable now %.1f ps" \
+            $name $slack $saved $count [mean_arrival $roots] $before [get_property $enable slack_max]]
+    }
+    puts "eco: $repaired clock gates with a failing enable made stronger and padded"
+    return $changed
+}
+
 # swaps
 # The setup repair is made with threshold swaps only, and this session is thrown away. The
 # global router is opened because a swap calls it back (SIGSEGV in addDirtyNet without it),
@@ -344,6 +419,7 @@ if {$step eq "repair"} {
     # after the incremental router is opened, so that it routes the moved pins' nets again
     set clock_changed [repair_clock_pins]
     set clock_changed [dict merge $clock_changed [repair_clock_leaves]]
+    set clock_changed [dict merge $clock_changed [repair_gate_enables]]
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 5
     set_case_analysis 0 [get_ports {scan_en test_mode}]
