@@ -813,3 +813,29 @@ from the driver, with the copy fed from the same net (d1ce259). On run 50's
 database that sized 40 drivers up and split 30 nets, with setup and hold as
 before (-25.6 ps, +3.4 ps) and 887 nets changed. Whether the slews then meet
 the limit is read on the next extraction.
+
+The word gates' enables need their gates' clocks later. Traced on the same
+parasitics, the gate of word 1 has its clock at 641.8 ps, and its ICGx1 takes
+169.1 ps to reach the root buffer of its tree (810.9 ps), whose three levels
+of BUFx12 bring the flops to about 962 to 1,040 ps. The ECO stage now gives a
+gate whose enable fails setup an ICGx3 of the same threshold flavour, which
+reaches the root sooner, and puts delay buffers at the gate's clock pin one at
+a time until the root is back within 7 ps of its former arrival (1b640cb):
+
+========================  ==========  ========  ======  ================  ==========
+Gate                      Enable, ps  Saved     Pads    Root, ps          Enable now
+========================  ==========  ========  ======  ================  ==========
+``g_word[1]``             -31.6       74.7 ps   4       810.9 to 804.0    +49.5 ps
+``g_word[2]``             -10.5       60.6 ps   4       831.8 to 839.9    +78.4 ps
+``g_word[3]``             -11.2       61.8 ps   4       829.2 to 839.8    +78.0 ps
+========================  ==========  ========  ======  ================  ==========
+
+With these, the stage's repair on run 49's global route parasitics ends at
+-18.2 ps setup on one endpoint and +3.4 ps hold, with 364 hold buffers and 935
+nets changed. A first version that counted 26 ps a pad put three and two pads
+on the gates, left the roots 32 to 43 ps early, and needed 597 hold buffers.
+The one miss left is the feeder's ``target_engine[0]`` into
+``tile_busy[6][1]``: 900 ps of data path, most of it a chain of BUFx12f and
+BUFx16f repeaters, and a capture flop whose clock comes through a repair
+buffer (``wire44571``) on a path it does not share with the launch, so that
+the 5% derate and the spread cost it about 60 ps.

@@ -36,7 +36,9 @@ read -34.5 ps and -23.7 ps, TNS -1.2 ns instead of -30.4 ns, with no overflow
 setup, hold and slew are left to the ECO stage on the extraction: tried on
 run 49's global route parasitics in place of the extraction, its swap and
 repair steps end at -25.6 ps setup, all four misses at the word gates' enables
-behind `sample_valid` (review finding C3), and +3.4 ps hold (run 50). Run 49's
+behind `sample_valid` (review finding C3), and +3.4 ps hold (run 50); with the
+stage's new repair of such gates (a stronger gate, padded back to its tree's
+arrival) it ends at -18.2 ps on one endpoint, the feeder's `tile_busy`. Run 49's
 detailed routing was running when these figures were written
 (runs/dfse_route.rst, ninth pass). The last routed top,
 run 28 on the earlier 179.28 um tile, keeps the top's sign-off record
@@ -144,10 +146,15 @@ Open (signoff/pending lists the sign-off items with their figures):
 - The top's setup. With the resistance-aware layer assignment the bank read
   into the tiles is no longer the worst path on the first global routes
   (-25.6 ps in `g_tile[4]`, against -211.1 ps without it). `sample_valid` into
-  the word gates' enables (-34.5 ps, C3) stays after the ECO stage's repair in
-  the trial on global route parasitics (-25.6 ps, run 50): the gates' clock
-  comes 420 ps ahead of the port registers' that the input's budget follows,
-  and only a change of the clock structure or of the RTL closes it.
+  the word gates' enables (-34.5 ps, C3) stayed after the ECO stage's repair
+  (-25.6 ps, run 50): the gates' clock comes about 420 ps ahead of the port
+  registers' that the input's budget follows, 169 ps of it in the ICGx1's hop
+  to its tree's root. The ECO stage now gives such a gate an ICGx3 and pads
+  its clock pin back to the root's arrival, which took the three failing
+  enables to +49.5 ps or more in the same trial; the feeder's
+  `target_engine` into `tile_busy[6][1]` (-18.2 ps) is then the one miss
+  left, a long repeater chain and a capture clock on an unshared branch.
+  These figures are on global route parasitics, not an extraction.
 - Clock pin slews at the top. On run 49's global route parasitics, 246 clock
   pins exceed 50 ps at SS on 70 leaf nets, up to 103 ps at the tiles' clock
   pins (two tiles on one buffer) and 89 ps at SRAM clock pins; the
