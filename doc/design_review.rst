@@ -233,9 +233,13 @@ specification and the test or run that covers it. Bench runs are named by their
        word gates along the north edge, ``beat_valid`` into a gate in every
        column, the feeder's ``opening`` and the tiles' ``wr_valid``.
      - medium
-     - None yet.
-     - Setup to the gates' ENA pins at the clock tree stage and on global
-       routes (open).
+     - The ECO stage gives a gate whose enable fails setup an ICGx3, which
+       reaches its tree's root sooner, and pads the gate's clock pin until the
+       root is back at its former arrival (1b640cb). The gates' place in the
+       clock structure is unchanged.
+     - Setup to the gates' ENA pins: -34.5 ps on the first global routes of
+       run 49; +49.5 ps or more after the ECO stage's repair tried on those
+       routes' parasitics (run 50). On an extraction: open.
    * - C4
      - Same review. Each tap mixes ungated flops with gated branches about
        50 ps later at FF, so short paths from the first into the second, scan
