@@ -7,8 +7,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/reports
 file mkdir $reports
 
-# detailed routing on the global route's guides
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# detailed routing on the global route's guides; the router's violations are written after
+# every iteration, since the top's first iteration alone takes about 90 minutes and its
+# violations are the only sign of where it struggles
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 write_db $out/route_unfilled.odb
 
 # every free site filled, with fillers of each row's threshold flavour and no metal above the rails
