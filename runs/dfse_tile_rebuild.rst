@@ -80,3 +80,41 @@ drc, lvs, routing     pass
 power                 34.65 mW
 ====================  =====================================================
 
+
+Run 51: the tile from an empty build folder at 29529a4
+------------------------------------------------------
+
+The build folder was lost with the machine at the end of an earlier session,
+and the tile was built again from synthesis with ``make THREADS=8 tile-gds
+tile-views`` at 29529a4, whose common scripts (clock leaf and clock gate repair
+in the ECO stage, the route stage's report step, the global route's level
+setting) had changed since run 37. Nothing was run by hand. The whole build
+took 68 minutes on this machine:
+
+=================  =========  ========  =======  =========  ========  =========
+Stage              Time       Memory    WNS, ps  TNS, ps    Hold, ps  Area, um2
+=================  =========  ========  =======  =========  ========  =========
+synthesis          89 s       1.6 GB    --       --         --        10,001
+global placement   561 s      1.4 GB    --       --         --        --
+placement          45 s       1.0 GB    +8.5     0          --        10,833
+clock tree         317 s      2.5 GB    +1.1     0          +3.9      11,399
+global route       775 s      3.7 GB    -13.8    -136       +4.6      11,424
+detailed route     987 s      11.4 GB   --       --         --        --
+ECO                967 s      11.4 GB   +11.4    0          +5.1      11,431
+final              101 s      3.3 GB    +11.4    0          +5.1      11,431
+=================  =========  ========  =======  =========  ========  =========
+
+Every figure is that of runs 33 and 37: detailed routing ended with no
+violation (896,328 vias), the ECO's first round made the same 8 threshold
+swaps and moved the same clock pin
+(``g_engine[1].u_engine.branch_metric[5]_reg/CLK``, 78.8 ps), and its second
+round found nothing. The new clock repairs found nothing on the tile (no leaf
+net with a clock pin over 50 ps, no clock gate whose enable fails). The final
+database holds 94,327 cells, 25.3% of them SLVT.
+
+The sign-off run with --record on this database (``dfse_tile_signoff.log``,
+30 minutes on four cores, beside the top's stages) ends in SIGNOFF PASS, with
+28 checks passed and six not applicable. Its recorded figures are those of
+run 37, so ``signoff.csv`` did not change: setup +11.4 ps at SS, hold +5.1 ps
+at FF, clock pin slew 35.4 ps at TT, port registers within 39.3 ps of their
+mean at SS, static drop 0.333% on VDD and 0.393% on VSS, 34.65 mW.

@@ -112,6 +112,13 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
                   assignment, on run 48's tree
 50     dfse       ECO swaps and repair on run      eco (11) -25.6      -50      +3.4    --         --     --
                   49's global route parasitics
+49     dfse       detailed route, stopped in its   route    --         --       --      --         3,818  --
+                  third pass (machine shut down)
+51     dfse_tile  rebuilt from an empty folder     eco      +11.4      0        +5.1    --         0      11,431 (66%)
+52     dfse       early tile views (withdrawn)     groute   --         --       --      --         --     --
+53     dfse       from synthesis by make on run    cts      -70.7      -853     +0.2    --         --     202,253 (50%)
+                  51's views
+53     dfse       global route, no repair          groute   -34.3      -1,153   -23.0   0          --     --
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -168,6 +175,10 @@ stage on run 48's clock tree database, run at four threads outside make and
 routed by make (the same routing at eight threads, in a trial script, gave the
 same slacks); run
 50 is a trial of the ECO stage at 1401fc0 (``dfse_route.rst``, ninth pass).
+Run 49's DRC figure is the router's count at the end of its second pass.
+Runs 51 to 53 are at 29529a4 (``dfse_tile_rebuild.rst``; ``dfse_route.rst``,
+tenth pass); run 52 stopped at global route on pin access (DRT-0073) and its
+change was not committed.
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

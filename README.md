@@ -13,7 +13,8 @@ sample banks and 8 decision buffers.
 ![dfse_tile routed: eight engines in a 188 x 95 um tile at 58% starting utilization, scan chains and clock tree in, every net on M2 to M5](runs/dfse_tile_route.png)
 
 The tile is **signed off**: the sign-off command with --record gives SIGNOFF
-PASS on its database of run 37 (runs/dfse_tile_signoff.log). Its outline is
+PASS on its database of run 51, built by make from an empty folder at 29529a4
+with the same figures as run 37 (runs/dfse_tile_signoff.log). Its outline is
 derived from the frozen RTL at 58% starting utilization (187.92 x 95.04 um). It
 was built from the committed stages, ECO included (run 33 at 28ec0e9), and the
 ECO stage was then run again with a repair of clock pin slews, which moved the
@@ -39,8 +40,12 @@ repair steps end at -25.6 ps setup, all four misses at the word gates' enables
 behind `sample_valid` (review finding C3), and +3.4 ps hold (run 50); with the
 stage's new repair of such gates (a stronger gate, padded back to its tree's
 arrival) it ends at -18.2 ps on one endpoint, the feeder's `tile_busy`. Run 49's
-detailed routing was running when these figures were written
-(runs/dfse_route.rst, ninth pass). The last routed top,
+detailed routing stood at 3,818 violations after its second pass when the
+machine was shut down and its build was lost. Run 53 built the top again by
+make from synthesis at 29529a4 on the tile of run 51, with the same clock tree
+and global route figures (-34.3 ps, -23.0 ps, no overflow); its detailed
+routing was running when these figures were written (runs/dfse_route.rst,
+ninth and tenth passes). The last routed top,
 run 28 on the earlier 179.28 um tile, keeps the top's sign-off record
 (runs/dfse_signoff.log): 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps
 at FF), slew, the port registers' clock spread and the static drop (3.05%)
