@@ -9,8 +9,10 @@ stand in four columns below a band of 32 sample banks and 8 decision buffers.
 The tile is handed over with the top because the top's netlist instantiates
 it, so its views are needed to read the top.
 
-The tile is signed off: its database of run 37 gives SIGNOFF PASS, and its
-views come from that database. The top is not signed off, because no top has
+The tile is signed off: its database of run 54 gives SIGNOFF PASS, and its
+views come from that database. Detailed routing gives a slightly different
+tile on another machine (run 54 against run 51), so the views must come from
+the database that was signed off. The top is not signed off, because no top has
 been routed on the current outline. Where a figure of the top is needed, this
 chapter gives the trials on the current outline (runs 34 to 39) or the last
 routed top (run 28, on the earlier 179.28 um tile), and says which. Run
@@ -569,7 +571,7 @@ SPEFs of all corners hold the same parasitics. SS is 0.63 V and 100 C.
 The tile's LEF, netlist, Liberty and SPEF land in build/dfse_tile/views/. The
 TT model exists because the top's sign-off times the tile at TT as well.
 ``make tile-gds tile-views`` builds the tile through its ECO stage to GDS and
-writes its views. The current set is that of run 37. ``make top-gds`` builds
+writes its views. The current set is that of run 54. ``make top-gds`` builds
 the top to GDS after the tile, and ``make views`` writes the top's set to
 build/dfse/views/. ``make signoff`` rebuilds both levels from a clean checkout
 and runs the sign-off on each.
@@ -648,14 +650,14 @@ C1 to C5, C8, P1 to P3 and P5. The release has not started.
 Not checked
 ~~~~~~~~~~~
 
-- The top on the current outline was taken no further than its floorplan,
-  its grid and trials up to global routing.
+- No top on the current outline has finished its detailed routing. Run 54
+  reached global route at -24.2 ps setup and -24.5 ps hold with no overflow,
+  and its routing was running when these notes were written.
 - The top's pin positions on the current outline were not checked. They
   follow from its pin script, and CI's floorplan check, which checks pin sides and
   bit order, runs on the tile only.
-- The tile's views of run 37 have not been read by a top. Run 39 read those
-  of run 33, which differ by one clock pin's connection, and runs 34 to 36
-  read views written from the tile's clock tree stage.
+- The tile's views of run 54 have been read by the top's stages up to its
+  detailed routing only (run 54).
 - The top's Liberty models are written without the derate, as
   ``write_timing_model`` sets it aside, while the sign-off times the top with
   5% (10% on the SRAMs). On a trial top at the clock tree stage the models

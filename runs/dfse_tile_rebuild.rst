@@ -118,3 +118,45 @@ The sign-off run with --record on this database (``dfse_tile_signoff.log``,
 run 37, so ``signoff.csv`` did not change: setup +11.4 ps at SS, hold +5.1 ps
 at FF, clock pin slew 35.4 ps at TT, port registers within 39.3 ps of their
 mean at SS, static drop 0.333% on VDD and 0.393% on VSS, 34.65 mW.
+
+Run 54: the tile again from an empty folder, on a slower machine
+----------------------------------------------------------------
+
+The build folder was lost again between sessions, and the tile was built from
+synthesis with ``make THREADS=8 tile-gds tile-views`` at 7535eb8, whose tile
+scripts are those of run 51. This machine's cores are slower, and the build
+took 2 h 43 min:
+
+=================  =========  ========  =======  =========  ========  =========
+Stage              Time       Memory    WNS, ps  TNS, ps    Hold, ps  Area, um2
+=================  =========  ========  =======  =========  ========  =========
+synthesis          176 s      1.6 GB    --       --         --        10,001
+global placement   880 s      1.4 GB    --       --         --        --
+placement          90 s       1.0 GB    +8.5     0          --        10,833
+clock tree         660 s      2.5 GB    +1.1     0          +3.9      11,399
+global route       1,842 s    3.6 GB    -13.8    -136       +4.6      11,424
+detailed route     2,320 s    11.6 GB   --       --         --        --
+ECO                3,267 s    11.7 GB   +10.3    0          +5.0      11,429
+final              155 s      3.3 GB    +10.3    0          +5.0      11,429
+=================  =========  ========  =======  =========  ========  =========
+
+Every stage up to global route repeated run 51 to the tenth of a ps. Detailed
+routing, on the same global routes and at the same thread count, did not: its
+passes ended at 16,606, 1,745, 1,248, 10, 1, 1 and 0 violations with 895,744
+vias, against run 51's 16,594, 1,999, 1,325, 15, 3 and 0 with 896,328. The
+router's result therefore depends on the machine as well as on the thread
+count, and a tile built again elsewhere is a new tile that needs its own
+sign-off. The ECO's first round made 3 threshold swaps (run 51: 8) and moved
+the same clock pin (``g_engine[1].u_engine.branch_metric[5]_reg/CLK``, 81.5 ps
+here), and its second round changed 6 nets. The final database holds 94,301
+cells, 25.35% of them SLVT.
+
+The sign-off run with --record on this database (``dfse_tile_signoff.log``,
+about 60 minutes on four cores beside the top's stages) ends in SIGNOFF PASS,
+with 28 checks passed and six not applicable, and ``signoff.csv`` now holds
+its figures: setup +10.3 ps at SS, hold +5.0 ps at FF, clock pin slew 35.1 ps
+at TT, port registers within 38.7 ps of their mean at SS, static drop 0.33% on
+VDD and 0.39% on VSS, 34.65 mW. On the same database the own scan shift passes
+(4 chains, 6,686 scan flops, 1,736 shift cycles) and the level figures pass
+(SLVT 25.35%, 58.0% at start, 66.2% placed, 5,820 of 6,686 flops behind a
+gate, insertion 306.6 to 415.8 ps at SS).

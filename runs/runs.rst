@@ -119,6 +119,11 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 53     dfse       from synthesis by make on run    cts      -70.7      -853     +0.2    --         --     202,253 (50%)
                   51's views
 53     dfse       global route, no repair          groute   -34.3      -1,153   -23.0   0          --     --
+54     dfse_tile  rebuilt again, slower machine,   eco      +10.3      0        +5.0    --         0      11,429 (66%)
+                  detailed routing differs
+54     dfse       from synthesis at 14 threads     cts      -60.9      -1,456   -7.9    --         --     202,254 (50%)
+                  on run 54's tile views
+54     dfse       global route, no repair          groute   -24.2      -922     -24.5   0          --     --
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -179,6 +184,8 @@ Run 49's DRC figure is the router's count at the end of its second pass.
 Runs 51 to 53 are at 29529a4 (``dfse_tile_rebuild.rst``; ``dfse_route.rst``,
 tenth pass); run 52 stopped at global route on pin access (DRT-0073) and its
 change was not committed.
+Run 54 is at 7535eb8 on a slower machine, the tile at eight threads and the
+top at fourteen (``dfse_tile_rebuild.rst``; ``dfse_route.rst``, eleventh pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

@@ -13,13 +13,13 @@ sample banks and 8 decision buffers.
 ![dfse_tile routed: eight engines in a 188 x 95 um tile at 58% starting utilization, scan chains and clock tree in, every net on M2 to M5](runs/dfse_tile_route.png)
 
 The tile is **signed off**: the sign-off command with --record gives SIGNOFF
-PASS on its database of run 51, built by make from an empty folder at 29529a4
-with the same figures as run 37 (runs/dfse_tile_signoff.log). Its outline is
-derived from the frozen RTL at 58% starting utilization (187.92 x 95.04 um). It
-was built from the committed stages, ECO included (run 33 at 28ec0e9), and the
-ECO stage was then run again with a repair of clock pin slews, which moved the
-one register that the clock tree had left on a trunk net to a leaf (run 37 at
-fd52493, runs/dfse_tile_rebuild.rst).
+PASS on its database of run 54, built by make from an empty folder at 7535eb8
+(runs/dfse_tile_signoff.log, runs/dfse_tile_rebuild.rst). Its outline is
+derived from the frozen RTL at 58% starting utilization (187.92 x 95.04 um).
+Its committed stages, ECO included, have now built it from an empty folder
+three times (runs 33 and 37, 51, 54). Run 54's detailed routing differs from run 51's on
+the same global routes and thread count, on a different machine, so its
+figures differ in the last ps (+10.3 against +11.4 ps setup).
 
 The top, and so the design, is **not signed off**. Its floorplan follows the
 tile (811.40 x 507.06 um, 20 um bank pin channels), its grid was designed again
@@ -43,9 +43,15 @@ arrival) it ends at -18.2 ps on one endpoint, the feeder's `tile_busy`. Run 49's
 detailed routing stood at 3,818 violations after its second pass when the
 machine was shut down and its build was lost. Run 53 built the top again by
 make from synthesis at 29529a4 on the tile of run 51, with the same clock tree
-and global route figures (-34.3 ps, -23.0 ps, no overflow); its detailed
-routing was running when these figures were written (runs/dfse_route.rst,
-ninth and tenth passes). The last routed top,
+and global route figures (-34.3 ps, -23.0 ps, no overflow), and its detailed
+routing was lost with the machine. Run 54 built it again at 7535eb8 on the
+tile of run 54, at fourteen threads: -24.2 ps setup and -24.5 ps hold on its
+first global routes with no overflow, and its detailed routing was running
+when these figures were written (runs/dfse_route.rst, ninth to eleventh
+passes). The same run shows where the top's clock insertion of about 1,045 ps
+goes: 352 ps of trunk to the taps, and trees below them that the tiles would
+let end at 759 ps, padded with 339 buffers up to the SRAM groups' trees and the
+deepest gate tap, which reach 1,041.5 and 1,009.5 ps. The last routed top,
 run 28 on the earlier 179.28 um tile, keeps the top's sign-off record
 (runs/dfse_signoff.log): 25 checks pass, and setup (-35.5 ps), hold (-94.5 ps
 at FF), slew, the port registers' clock spread and the static drop (3.05%)
@@ -67,40 +73,32 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 37 (fd52493), runs/signoff.csv |
-| Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; built by make from synthesis: -70.7 ps at the clock tree stage (run 48), -34.5 ps on first global routes with the resistance-aware layer assignment and no repair there (run 49; -211.1 ps without it, run 48), -25.6 ps after the ECO stage's repair tried on those routes' parasitics (run 50, the word gates' enables, C3); last routed top -35.5 ps (run 28, earlier tile) | runs 48 (a5bd802), 49 (1401fc0), 50 (d1ce259), run 28 (1943699) |
+| Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +10.3 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 54 (7535eb8), runs/signoff.csv |
+| Hold, tile | met at FF | WNS +5.0 ps | same |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; -24.2 ps on run 54's first global routes (7535eb8); built by make from synthesis: -70.7 ps at the clock tree stage (run 48), -34.5 ps on first global routes with the resistance-aware layer assignment and no repair there (run 49; -211.1 ps without it, run 48), -25.6 ps after the ECO stage's repair tried on those routes' parasitics (run 50, the word gates' enables, C3); last routed top -35.5 ps (run 28, earlier tile) | runs 48 (a5bd802), 49 (1401fc0), 50 (d1ce259), run 28 (1943699) |
 | Hold, top | met at FF | not routed; +0.2 ps after 11,981 hold buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 48), -23.7 ps on first global routes (run 49), +3.4 ps after the ECO stage's repair tried on their parasitics (run 50, 243 buffers); last routed top -94.5 ps (run 28) | runs 48, 49, 50, run 28 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
-| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 3.49% (run 28) | own level figures, tile of run 37, top of run 28 |
-| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,200 flops behind 96 gates in its synthesized netlist at c6877ff, 16 gates on the copies of the beat since bf2fa5d | own level figures, tile of run 37; top synthesis |
-| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top: port register clock pins 1,017.8 to 1,063.0 ps, mean 1,040.8 ps, on the clock tree stage's estimate (run 46); run 28 up to 150.6 ps from the mean | own level figures and sign-off clocks check on run 37; run 46 clock script; sign-off clocks check on run 28 |
-| Tile outline | about 2:1, 58% at start, 17,500 to 18,200 um2 | 187.92 x 95.04 um die (17,860 um2, 1.98:1), 58.0% at start, 66.3% after the ECO | floorplan stage of run 33, level figures on run 37 |
+| SLVT share | <= 28% of cells | tile 25.35% (23,904 of 94,301 cells); top 3.49% (run 28) | own level figures, tile of run 54, top of run 28 |
+| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,200 flops behind 96 gates in its synthesized netlist at c6877ff, 16 gates on the copies of the beat since bf2fa5d | own level figures, tile of run 54; top synthesis |
+| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.6 to 415.8 ps, skew 109.2 ps, port registers within 38.7 ps of their mean; top: port register clock pins 1,017.8 to 1,063.0 ps, mean 1,040.8 ps, on the clock tree stage's estimate (run 46); run 28 up to 150.6 ps from the mean | own level figures and sign-off clocks check on run 54; run 46 clock script; sign-off clocks check on run 28 |
+| Tile outline | about 2:1, 58% at start, 17,500 to 18,200 um2 | 187.92 x 95.04 um die (17,860 um2, 1.98:1), 58.0% at start, 66.2% after the ECO | floorplan stage of run 33, level figures on run 54 |
 | Top outline | at most 445,000 um2, about 1.5:1, channels <= 10 um | 811.40 x 507.06 um (411,430 um2, 1.6:1, the reason in the specification), 9.9 um channels between tiles | floorplan stage of runs 34 to 36 |
 | Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37) | route and ECO stages |
 | Pins | samples and decisions north in bit order, the rest west | floorplan check passes on the tile of run 33 | CI floorplan check |
-| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.333% on VDD and 0.393% on VSS; top 3.05% on VDD (run 28, earlier grid); the new top grid reads 0.65% in OpenROAD's analysis on the current floorplan, not yet in the sign-off | tile sign-off run on run 37; runs/dfse_signoff.log; runs/dfse_grid.rst (79cf049) |
-| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 3 chains of its own (3,440, 3,440 and 320 flops, all 7,200 with the clock gates) and the 32 tile chains | own scan shift on run 37; stitch stage of run 36 |
-| Planned size | about 790,000 placed cells, corrected from 240,000 (specification, Size and area) | tile 94,327 placed cells, eight tiles and about 55,000 of the top's own | run 37 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 37); top: last whole run on run 28, SIGNOFF FAIL with ir, slack, clocks and electrical open | runs/dfse_tile_signoff.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
+| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.33% on VDD and 0.39% on VSS; top 3.05% on VDD (run 28, earlier grid); the new top grid reads 0.65% in OpenROAD's analysis on the current floorplan, not yet in the sign-off | tile sign-off run on run 54; runs/dfse_signoff.log; runs/dfse_grid.rst (79cf049) |
+| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 3 chains of its own (3,440, 3,440 and 320 flops, all 7,200 with the clock gates) and the 32 tile chains | own scan shift on run 54; stitch stage of run 36 |
+| Planned size | about 790,000 placed cells, corrected from 240,000 (specification, Size and area) | tile 94,301 placed cells, eight tiles and about 55,000 of the top's own | run 54 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 54); top: last whole run on run 28, SIGNOFF FAIL with ir, slack, clocks and electrical open | runs/dfse_tile_signoff.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
 
 ## Status
 
-Figures here come from the commits named. The tile's sign-off build is run 37
-at fd52493 (its stages up to routing are those of run 33 at 28ec0e9). The
-commits since then change the top's flow and clock script, the views, the
-documents, the benches and the records. Two of them touch scripts that the
-tile's stages read (the clock tree stage's hold repair takes a level's own
-arguments, and the global route stage's repair can be left out by a level's
-setting); neither setting is made for the tile, so its commands are
-unchanged, but make will build the tile again from its clock tree stage. Two
-later ones touch the global route stage (a level's own router arguments, none
-for the tile) and the ECO stage (clock leaf nets over the slew mark, none in
-the tile's last ECO). The top's runs 44 to 49 used the tile's views of run 37
-as built (make -o on each of the tile's views and its GDS), and CI passed at
-97f4cc1 (10 of 10, 34 minutes on three threads a lane).
+Figures here come from the commits and runs named. The tile's sign-off build is
+run 54, made by make from an empty folder at 7535eb8, whose tile scripts are
+those of run 51 at 29529a4; the commit that records it changes only records
+and documents. The top's stages of run 54 are at the same commit. CI passed
+at 7535eb8 (979 s).
 
 Closed:
 - Specification, interface, integration notes and design review (doc/), with
@@ -123,7 +121,7 @@ Closed:
 - Constraints by mode (func, shift) at both levels.
 - The tile: outline derived from the frozen RTL at 58% starting utilization,
   built from its committed stages, ECO included, to GDS and its views (runs 33
-  and 37, runs/dfse_tile_rebuild.rst), SIGNOFF PASS with --record
+  and 37, 51 and 54, runs/dfse_tile_rebuild.rst), SIGNOFF PASS with --record
   (runs/dfse_tile_signoff.log), and its own checks passing on the same
   database (runs/own_checks.rst).
 - The planned size corrected to the frozen design's 790,000 placed cells, with
@@ -146,8 +144,11 @@ Open (signoff/pending lists the sign-off items with their figures):
   its second, at 15,025. The tile's own routing ends its first pass at a
   similar count (16,594) and converges in three more, so the count alone does
   not show a fault; the top's first pass takes about six times as long as
-  the tile's. Run 49 is the first top on this outline routed to the end of
-  its detailed routing (runs/dfse_route.rst, ninth pass).
+  the tile's. Run 49 stood at 3,818 after its second pass and run 53 at
+  19,516 after its first when their build folders were lost with the
+  machine. Run 54's routing started at 22:19 on fourteen threads, on a
+  machine about 2.4 times slower than run 53's (runs/dfse_route.rst, tenth
+  and eleventh passes).
 - The top's setup. With the resistance-aware layer assignment the bank read
   into the tiles is no longer the worst path on the first global routes
   (-25.6 ps in `g_tile[4]`, against -211.1 ps without it). `sample_valid` into
@@ -166,9 +167,12 @@ Open (signoff/pending lists the sign-off items with their figures):
   specification allows 60 ps at TT. The ECO stage now sizes those nets'
   drivers up or splits the nets (run 50); the figure on an extraction is not
   yet measured.
-- The top's clock structure (runs/dfse_route.rst, sixth to eighth passes).
-  Insertion is about 1,040 ps at SS, set by the SRAM groups and the latest
-  gates, and is not cut to what the tiles' 276 to 354 ps forces. Every path
+- The top's clock structure (runs/dfse_route.rst, sixth to eighth and
+  eleventh passes). Insertion is about 1,045 ps at SS: 352 ps of trunk, then
+  trees that end at 553 to 759 ps for the flops, the port registers and the
+  tiles (whose own 314 ps sets the 759 ps), padded with 339 buffers up to the
+  SRAM groups' trees (805 to 1,042 ps) and the deepest gate tap (1,010 ps)
+  (run 54). Those two are not cut to what the tiles force. Every path
   between two trees pays the derate on the part they do not share, so hold
   needs 11,981 buffers at the clock tree stage even with the SRAM clocks
   60 ps ahead (run 47), most of them in the bank band. Review findings B1 and
