@@ -172,7 +172,10 @@ Open (signoff/pending lists the sign-off items with their figures):
   trees that end at 553 to 759 ps for the flops, the port registers and the
   tiles (whose own 314 ps sets the 759 ps), padded with 339 buffers up to the
   SRAM groups' trees (805 to 1,042 ps) and the deepest gate tap (1,010 ps)
-  (run 54). Those two are not cut to what the tiles force. Every path
+  (run 54). Those two are not cut to what the tiles force. Each tree
+  above the tiles climbs 150 to 250 ps from the trunk in the tiles' channel to
+  the bank band on its own, and a trunk of its own for the bank band is the
+  next change to try. Every path
   between two trees pays the derate on the part they do not share, so hold
   needs 11,981 buffers at the clock tree stage even with the SRAM clocks
   60 ps ahead (run 47), most of them in the bank band. Review findings B1 and
