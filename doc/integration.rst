@@ -652,7 +652,7 @@ Not checked
 
 - No top on the current outline has finished its detailed routing. Run 54
   reached global route at -24.2 ps setup and -24.5 ps hold with no overflow,
-  and its routing was running when these notes were written.
+  and its routing was stopped after its first pass (18,977 violations).
 - The top's pin positions on the current outline were not checked. They
   follow from its pin script, and CI's floorplan check, which checks pin sides and
   bit order, runs on the tile only.

@@ -124,6 +124,8 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 54     dfse       from synthesis at 14 threads     cts      -60.9      -1,456   -7.9    --         --     202,254 (50%)
                   on run 54's tile views
 54     dfse       global route, no repair          groute   -24.2      -922     -24.5   0          --     --
+54     dfse       detailed route, stopped after    route    --         --       --      --         18,977 --
+                  its first pass
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging

@@ -46,9 +46,9 @@ make from synthesis at 29529a4 on the tile of run 51, with the same clock tree
 and global route figures (-34.3 ps, -23.0 ps, no overflow), and its detailed
 routing was lost with the machine. Run 54 built it again at 7535eb8 on the
 tile of run 54, at fourteen threads: -24.2 ps setup and -24.5 ps hold on its
-first global routes with no overflow, and its detailed routing was running
-when these figures were written (runs/dfse_route.rst, ninth to eleventh
-passes). The same run shows where the top's clock insertion of about 1,045 ps
+first global routes with no overflow, and its detailed routing ended its first pass at 18,977 violations in
+69 minutes and was stopped there, since it could not end in the session
+(runs/dfse_route.rst, ninth to eleventh passes). The same run shows where the top's clock insertion of about 1,045 ps
 goes: 352 ps of trunk to the taps, and trees below them that the tiles would
 let end at 759 ps, padded with 339 buffers up to the SRAM groups' trees and the
 deepest gate tap, which reach 1,041.5 and 1,009.5 ps. The last routed top,
@@ -146,9 +146,9 @@ Open (signoff/pending lists the sign-off items with their figures):
   not show a fault; the top's first pass takes about six times as long as
   the tile's. Run 49 stood at 3,818 after its second pass and run 53 at
   19,516 after its first when their build folders were lost with the
-  machine. Run 54's routing started at 22:19 on fourteen threads, on a
-  machine about 2.4 times slower than run 53's (runs/dfse_route.rst, tenth
-  and eleventh passes).
+  machine. Run 54's routing, on fourteen threads and a machine about 2.4
+  times slower than run 53's, ended its first pass at 18,977 in 69 minutes and
+  was stopped there (runs/dfse_route.rst, tenth and eleventh passes).
 - The top's setup. With the resistance-aware layer assignment the bank read
   into the tiles is no longer the worst path on the first global routes
   (-25.6 ps in `g_tile[4]`, against -211.1 ps without it). `sample_valid` into
