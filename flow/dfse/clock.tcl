@@ -728,21 +728,22 @@ foreach net $bank_nets {
 }
 puts "clock: $lifted SRAM clock pins moved to the roots of their groups' trees"
 
-# The script's own nets, which span up to 400 um, route at double width and spacing, so that
-# their resistance stays near the estimate that balanced them. The placement estimate reads the
-# rule's width, so the rule is set before the trees are measured and padded: set after them, it
-# took the taps' flops about 50 ps earlier and the SRAM groups' 30 to 110 ps earlier, unevenly,
-# so that the groups ended 962 to 1,078 ps against 1,091 to 1,117 ps measured (trial of run 43).
+# The script's own nets, which span up to 400 um, route at double spacing. The rule is set
+# before the trees are measured and padded, because the placement estimate reads it (set after
+# them, a rule of double width moved the taps and the SRAM groups by 30 to 110 ps unevenly, run
+# 43). The rule keeps the default width, since M2 to M7 allow rectangles only and a double-width
+# wire breaks that wherever it meets a via or pin: with it, the top's detailed routing still
+# had 1,023 such markers on these nets after eleven passes (run 55).
 if {[info exists clock_ndr] && $clock_ndr} {
-    create_ndr -name clock_double -spacing {*2} -width {*2}
+    create_ndr -name clock_spaced -spacing {*2}
 }
 # Only nets that span more than 20 um get the rule. On every net of the script, the pads'
 # links between stacked buffers among them, the first routed top stood at 19,123 violations
 # after the router's first pass (run 44), with 3,092 of them under the layers' rectangle-only
-# rule, which a wide wire breaks where it meets a narrow pin.
-proc widen_clock_nets {} {
+# rule, while the rule still doubled the width.
+proc rule_clock_nets {} {
     global block clock_ndr scale
-    set wide 0
+    set ruled 0
     if {![info exists clock_ndr] || !$clock_ndr} {
         return 0
     }
@@ -765,11 +766,11 @@ proc widen_clock_nets {} {
             continue
         }
         if {[$net getNonDefaultRule] eq "NULL"} {
-            assign_ndr -ndr clock_double -net [$net getName]
+            assign_ndr -ndr clock_spaced -net [$net getName]
         }
-        incr wide
+        incr ruled
     }
-    return $wide
+    return $ruled
 }
 
 # Every measurement of the trees is made with the script's nets at their routing rule and its
@@ -777,7 +778,7 @@ proc widen_clock_nets {} {
 # place_displacement away, which changes the wires that the padding counted on.
 proc settle {} {
     global place_displacement
-    widen_clock_nets
+    rule_clock_nets
     detailed_placement -max_displacement $place_displacement
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -1033,7 +1034,7 @@ if {$clashes} {
 
 # every net of the script at the routing rule that its measurements assumed
 if {[info exists clock_ndr] && $clock_ndr} {
-    puts "clock: [widen_clock_nets] nets of the trunk, taps and SRAM trees longer than 20 um at double width and spacing"
+    puts "clock: [rule_clock_nets] nets of the trunk, taps and SRAM trees longer than 20 um at double spacing"
 }
 
 # Supplies are joined here, since global_connect skips an instance once it is dont_touch:
