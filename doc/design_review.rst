@@ -6,9 +6,9 @@ part in it and who were given only the requirements and the plan. Findings C1
 to C8 come from a later review of the top's clock gates and clock script,
 P1 to P6 from a review of the top's grid, G1 to G8 from a review of the
 gate taps in the top's clock script, S1 to S5 from a review of the SRAM
-pin buffers in it and B1 to B5 from a review of the SRAM groups balanced at
-their roots, each made the same way on the requirements and the change
-alone. The last came after the runs it covers (43 and 44), as did the two
+pin buffers in it, B1 to B5 from a review of the SRAM groups balanced at
+their roots and N1 to N4 from a review of the clock nets' routing rule, each
+made the same way on the requirements and the change alone. The last came after the runs it covers (43 and 44), as did the two
 before it. The gate taps were reviewed after their trial runs (38 and 39), and the
 SRAM pin buffers after theirs (40 and 41), not before them. Neither review
 saw that the clock gates joining an SRAM group were left without a clock,
@@ -464,6 +464,37 @@ specification and the test or run that covers it. Bench runs are named by their
      - low
      - None yet.
      - The displacement summaries in the clock tree stage's log (open).
+   * - N1
+     - Review of the clock nets' routing rule at default width. The script's
+       long nets get about twice the resistance, and they are kept from
+       repair, so their slew is what the script builds.
+     - medium
+     - None needed unless measured over the limit.
+     - Clock pin slew of the routed top at TT, the sign-off clocks check
+       (open, no top is routed).
+   * - N2
+     - Same review. The estimate that balances the trees does not see the
+       double spacing, so routed trees come earlier than estimated, unevenly.
+     - medium
+     - None yet.
+     - Run 56: on global routes the trees come 50 to 120 ps before the
+       estimate, taps' trees 1,122.0 to 1,128.8 ps, SRAM groups 1,045.0 to
+       1,090.1 ps, column 3's SRAM pins 956.2 to 1,023.9 ps (open).
+   * - N3
+     - Same review. The padding makes up for the slower nets with delay, so
+       the insertion rises and the derate costs more.
+     - medium
+     - None yet (top_clock_tree).
+     - Run 56: trunk at the taps 406 to 408 ps (352 before), every tree
+       padded to 1,159 to 1,185 ps (about 1,045 before), setup at global
+       route -55.8 ps against -24.2 ps.
+   * - N4
+     - Same review. Rectangle-only markers that remain after the change
+       would show that the width was not their only cause.
+     - medium
+     - The rule keeps the default width.
+     - The router's markers on the script's nets in run 56 (open, its
+       routing did not end in the session).
    * - L1
      - If the input's idle cycles bunch (up to 850 valid beats in a row),
        blocks k and k+64 arrive 512 cycles apart at E = 8 and the latency

@@ -652,7 +652,11 @@ Not checked
 
 - No top on the current outline has finished its detailed routing. Run 54
   reached global route at -24.2 ps setup and -24.5 ps hold with no overflow,
-  and its routing was stopped after its first pass (18,977 violations).
+  and its routing stopped at 1,031 violations after eleven passes (run 55),
+  all on clock nets whose rule doubled their width. With that width back at
+  the default, the clock insertion at SS rose to about 1,170 ps on the clock
+  tree stage's estimate and the first global routes read -55.8 ps setup and
+  -34.6 ps hold (run 56).
 - The top's pin positions on the current outline were not checked. They
   follow from its pin script, and CI's floorplan check, which checks pin sides and
   bit order, runs on the tile only.

@@ -126,6 +126,14 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 54     dfse       global route, no repair          groute   -24.2      -922     -24.5   0          --     --
 54     dfse       detailed route, stopped after    route    --         --       --      --         18,977 --
                   its first pass
+55     dfse       run 54's global routes routed    route    --         --       --      --         1,031  --
+                  again, stopped after eleven
+                  passes (clock nets' rule)
+56     dfse       clock nets at double spacing     cts      -87.6      -2,430   -3.9    --         --     202,398 (50%)
+                  and default width
+56     dfse       global route, no repair          groute   -55.8      -4,782   -34.6   0          --     --
+56     dfse       detailed route, stopped in its   route    --         --       --      --         (12)   --
+                  first pass at the session's end
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -154,6 +162,9 @@ incremental route, before the setup repair.
 (11) Trial: the ECO stage's swap and repair steps, each in its own session, on
 run 49's global route database with its global route parasitics as SPEF in
 place of the extraction, and no routing; figures are the repair step's own.
+
+(12) The router's count at the end of its first pass, if it ended before the
+session did (``dfse_route.rst``, twelfth pass).
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
@@ -188,6 +199,9 @@ tenth pass); run 52 stopped at global route on pin access (DRT-0073) and its
 change was not committed.
 Run 54 is at 7535eb8 on a slower machine, the tile at eight threads and the
 top at fourteen (``dfse_tile_rebuild.rst``; ``dfse_route.rst``, eleventh pass).
+Run 55 is run 54's routing again at b4cd23f, and run 56 the top from run 54's
+placement at ee250ca, both at fourteen threads (``dfse_route.rst``, twelfth
+pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

@@ -48,7 +48,15 @@ routing was lost with the machine. Run 54 built it again at 7535eb8 on the
 tile of run 54, at fourteen threads: -24.2 ps setup and -24.5 ps hold on its
 first global routes with no overflow, and its detailed routing ended its first pass at 18,977 violations in
 69 minutes and was stopped there, since it could not end in the session
-(runs/dfse_route.rst, ninth to eleventh passes). The same run shows where the top's clock insertion of about 1,045 ps
+(runs/dfse_route.rst, ninth to eleventh passes). Routed again in full from
+the same global routes (run 55), it fell to 1,031 violations after eleven
+passes and no further than about 40 a pass, every one of them on the clock
+script's own nets, whose routing rule doubled the width on layers that allow
+rectangles only. The rule now keeps the default width with double spacing
+(ee250ca), and run 56 built the clock tree and global routes again with it:
+-55.8 ps setup and -34.6 ps hold on the first global routes with no overflow,
+and about 1,170 ps of insertion at SS (twelfth pass). Its detailed routing
+did not end in the session. Run 54 also shows where the top's clock insertion of about 1,045 ps
 goes: 352 ps of trunk to the taps, and trees below them that the tiles would
 let end at 759 ps, padded with 339 buffers up to the SRAM groups' trees and the
 deepest gate tap, which reach 1,041.5 and 1,009.5 ps. The last routed top,
@@ -75,8 +83,8 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +10.3 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 54 (7535eb8), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.0 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; -24.2 ps on run 54's first global routes (7535eb8); built by make from synthesis: -70.7 ps at the clock tree stage (run 48), -34.5 ps on first global routes with the resistance-aware layer assignment and no repair there (run 49; -211.1 ps without it, run 48), -25.6 ps after the ECO stage's repair tried on those routes' parasitics (run 50, the word gates' enables, C3); last routed top -35.5 ps (run 28, earlier tile) | runs 48 (a5bd802), 49 (1401fc0), 50 (d1ce259), run 28 (1943699) |
-| Hold, top | met at FF | not routed; +0.2 ps after 11,981 hold buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 48), -23.7 ps on first global routes (run 49), +3.4 ps after the ECO stage's repair tried on their parasitics (run 50, 243 buffers); last routed top -94.5 ps (run 28) | runs 48, 49, 50, run 28 |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; -55.8 ps on run 56's first global routes with the clock nets at default width (ee250ca); -24.2 ps on run 54's first global routes (7535eb8), whose clock rule did not route (run 55); built by make from synthesis: -70.7 ps at the clock tree stage (run 48), -34.5 ps on first global routes with the resistance-aware layer assignment and no repair there (run 49; -211.1 ps without it, run 48), -25.6 ps after the ECO stage's repair tried on those routes' parasitics (run 50, the word gates' enables, C3); last routed top -35.5 ps (run 28, earlier tile) | runs 48 (a5bd802), 49 (1401fc0), 50 (d1ce259), run 28 (1943699) |
+| Hold, top | met at FF | not routed; -34.6 ps on run 56's first global routes (ee250ca), -24.5 ps on run 54's; +0.2 ps after 11,981 hold buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 48), -23.7 ps on first global routes (run 49), +3.4 ps after the ECO stage's repair tried on their parasitics (run 50, 243 buffers); last routed top -94.5 ps (run 28) | runs 56, 54, 48, 49, 50, run 28 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
@@ -97,16 +105,17 @@ are estimates.
 Figures here come from the commits and runs named. The tile's sign-off build is
 run 54, made by make from an empty folder at 7535eb8, whose tile scripts are
 those of run 51 at 29529a4; the commit that records it changes only records
-and documents. The top's stages of run 54 are at the same commit. CI passed
-at 7535eb8 (979 s).
+and documents. The top's stages of run 54 are at the same commit, run 55 at
+b4cd23f and run 56 at ee250ca. CI passed at b4cd23f (1,419 s).
 
 Closed:
 - Specification, interface, integration notes and design review (doc/), with
   findings R1 to R19 and the latency note from the reviews of the plan, C1 to
   C8 from a review of the top's clock gates and clock script, P1 to P6 from a
-  review of the top's grid, G1 to G8 from a review of the gate taps and S1 to
-  S5 from a review of the SRAM pin buffers, each with its fix and cover or
-  marked open.
+  review of the top's grid, G1 to G8 from a review of the gate taps, S1 to
+  S5 from a review of the SRAM pin buffers, B1 to B5 from a review of the SRAM
+  groups and N1 to N4 from a review of the clock nets' routing rule, each with
+  its fix and cover or marked open.
 - Python reference model and generated vectors, with their tests.
 - RTL of both levels at full size, E = 8, frozen at 48fa2d0, with three changes
   after the freeze (d265233, c6877ff, bf2fa5d). The top's registers that hold
@@ -148,7 +157,14 @@ Open (signoff/pending lists the sign-off items with their figures):
   19,516 after its first when their build folders were lost with the
   machine. Run 54's routing, on fourteen threads and a machine about 2.4
   times slower than run 53's, ended its first pass at 18,977 in 69 minutes and
-  was stopped there (runs/dfse_route.rst, tenth and eleventh passes).
+  was stopped there (runs/dfse_route.rst, tenth and eleventh passes). Run 55
+routed the same global routes on to its eleventh pass, where 1,031
+violations remained, all of them on the clock script's nets and 1,023 of them
+rectangle-only markers from the rule's double width. With the width back at
+the default (run 56, twelfth pass), the routing did not end in the session.
+- The top's ECO stage keeps a checkpoint after each round's repair and after
+  its first round's routing, under the stage's input hash, so that a later
+  session can go on from there; it has not run on a routed top.
 - The top's setup. With the resistance-aware layer assignment the bank read
   into the tiles is no longer the worst path on the first global routes
   (-25.6 ps in `g_tile[4]`, against -211.1 ps without it). `sample_valid` into
