@@ -494,7 +494,8 @@ specification and the test or run that covers it. Bench runs are named by their
      - medium
      - The rule keeps the default width.
      - The router's markers on the script's nets in run 56 (open, its
-       routing did not end in the session).
+       routing was stopped at 60% of its first pass, 10,871 violations
+       against run 54's 12,438 there).
    * - L1
      - If the input's idle cycles bunch (up to 850 valid beats in a row),
        blocks k and k+64 arrive 512 cycles apart at E = 8 and the latency

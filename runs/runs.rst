@@ -132,8 +132,8 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 56     dfse       clock nets at double spacing     cts      -87.6      -2,430   -3.9    --         --     202,398 (50%)
                   and default width
 56     dfse       global route, no repair          groute   -55.8      -4,782   -34.6   0          --     --
-56     dfse       detailed route, stopped in its   route    --         --       --      --         (12)   --
-                  first pass at the session's end
+56     dfse       detailed route, stopped at 60%   route    --         --       --      --         (12)   --
+                  of its first pass
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -163,8 +163,8 @@ incremental route, before the setup repair.
 run 49's global route database with its global route parasitics as SPEF in
 place of the extraction, and no routing; figures are the repair step's own.
 
-(12) The router's count at the end of its first pass, if it ended before the
-session did (``dfse_route.rst``, twelfth pass).
+(12) 10,871 at 60% of the first pass, where run 54 counted 12,438
+(``dfse_route.rst``, twelfth pass).
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,

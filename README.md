@@ -161,7 +161,8 @@ Open (signoff/pending lists the sign-off items with their figures):
 routed the same global routes on to its eleventh pass, where 1,031
 violations remained, all of them on the clock script's nets and 1,023 of them
 rectangle-only markers from the rule's double width. With the width back at
-the default (run 56, twelfth pass), the routing did not end in the session.
+the default (run 56, twelfth pass), the routing was stopped at 60% of its
+first pass (10,871 violations, where run 54 had 12,438) to end the session.
 - The top's ECO stage keeps a checkpoint after each round's repair and after
   its first round's routing, under the stage's input hash, so that a later
   session can go on from there; it has not run on a routed top.
