@@ -479,7 +479,11 @@ specification and the test or run that covers it. Bench runs are named by their
      - None yet.
      - Run 56: on global routes the trees come 50 to 120 ps before the
        estimate, taps' trees 1,122.0 to 1,128.8 ps, SRAM groups 1,045.0 to
-       1,090.1 ps, column 3's SRAM pins 956.2 to 1,023.9 ps (open).
+       1,090.1 ps, column 3's SRAM pins 956.2 to 1,023.9 ps. Run 57, routed
+       and extracted: 120 to 250 ps before the estimate, tree means 920.9 to
+       1,040.3 ps, SRAM pins 30 to 90 ps ahead of their registers; the nets
+       lie mostly on M6 and M7 while the estimate uses M5's resistance
+       (open).
    * - N3
      - Same review. The padding makes up for the slower nets with delay, so
        the insertion rises and the derate costs more.
@@ -493,9 +497,8 @@ specification and the test or run that covers it. Bench runs are named by their
        would show that the width was not their only cause.
      - medium
      - The rule keeps the default width.
-     - The router's markers on the script's nets in run 56 (open, its
-       routing was stopped at 60% of its first pass, 10,871 violations
-       against run 54's 12,438 there).
+     - Run 57 routed run 56's global routes to no violation in seven
+       passes, with no rectangle-only marker after the first (closed).
    * - L1
      - If the input's idle cycles bunch (up to 850 valid beats in a row),
        blocks k and k+64 arrive 512 cycles apart at E = 8 and the latency

@@ -134,6 +134,14 @@ Run    Level      Change                           Stage    WNS, ps    TNS, ps  
 56     dfse       global route, no repair          groute   -55.8      -4,782   -34.6   0          --     --
 56     dfse       detailed route, stopped at 60%   route    --         --       --      --         (12)   --
                   of its first pass
+57     dfse       run 56's global routes routed    route    --         --       --      --         0      --
+                  to the end (seven passes)
+57     dfse       ECO round 1 on the extraction    eco      -60.2      -2,184   -65.1   --         --     --
+                  (before repair)
+57     dfse       ECO round 1 after swaps and      eco      +2.6       0        +5.0    --         (13)   --
+                  repair, its routing stopped
+57     dfse       flat timing at SS before the     flat     -85.9      -2,544   --      --         --     --
+                  ECO (loops +22.2 ps at worst)
 =====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -165,6 +173,11 @@ place of the extraction, and no routing; figures are the repair step's own.
 
 (12) 10,871 at 60% of the first pass, where run 54 counted 12,438
 (``dfse_route.rst``, twelfth pass).
+(13) The ECO round's routing stood at 3,012 after its first pass and at 883
+at 80% of its second when it was stopped; the round's placed database is kept
+as its checkpoint. The flat row is ``scripts/flat_timing.tcl`` at SS on the
+routed netlist and the round's extraction (``dfse_route.rst``, thirteenth
+pass).
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
@@ -202,6 +215,10 @@ top at fourteen (``dfse_tile_rebuild.rst``; ``dfse_route.rst``, eleventh pass).
 Run 55 is run 54's routing again at b4cd23f, and run 56 the top from run 54's
 placement at ee250ca, both at fourteen threads (``dfse_route.rst``, twelfth
 pass).
+Run 57 is run 56's routing and ECO at afe9ee0, at fourteen threads
+(``dfse_route.rst``, thirteenth pass); its repair figures are the ECO
+session's estimate of the changed nets, and its ECO routing was stopped at
+883 violations at 80% of its second pass.
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the

@@ -24,7 +24,7 @@ figures differ in the last ps (+10.3 against +11.4 ps setup).
 The top, and so the design, is **not signed off**. Its floorplan follows the
 tile (811.40 x 507.06 um, 20 um bank pin channels), its grid was designed again
 from the current it carries, and its own registers sit behind clock gates, but
-no top has been routed on this outline yet. The top is built by make from
+the top's ECO stage has not yet ended on this outline. The top is built by make from
 synthesis (runs 44, 46 and 48). Its clock script balances each SRAM group at
 its own root, measures its trees with their routing rule set and their delay
 buffers legalized, and clocks the SRAMs 60 ps ahead of the flops; the clock
@@ -55,8 +55,17 @@ script's own nets, whose routing rule doubled the width on layers that allow
 rectangles only. The rule now keeps the default width with double spacing
 (ee250ca), and run 56 built the clock tree and global routes again with it:
 -55.8 ps setup and -34.6 ps hold on the first global routes with no overflow,
-and about 1,170 ps of insertion at SS (twelfth pass). Its detailed routing
-did not end in the session. Run 54 also shows where the top's clock insertion of about 1,045 ps
+and about 1,170 ps of insertion at SS (twelfth pass). Run 57 routed those
+global routes to the end: no router violation after seven passes (10,308 s at
+fourteen threads), the first top routed on this outline. On its extraction it
+reads -60.2 ps setup and -65.1 ps hold; the ECO stage's first round repaired
+that to +2.6 ps and +5.0 ps on its estimate of the changed nets, and its
+routing was stopped in its second pass to end the session, so the top has no
+final database yet. The flat timing of the routed top before the ECO fails
+at SS (-85.9 ps at the word gates' enables behind `sample_valid`) with every
+engine loop met (+22.2 ps at worst), and the routed clock trees come about
+120 to 250 ps earlier than the estimate that balanced them, their means
+spread over about 120 ps (thirteenth pass). Run 54 also shows where the top's clock insertion of about 1,045 ps
 goes: 352 ps of trunk to the taps, and trees below them that the tiles would
 let end at 759 ps, padded with 339 buffers up to the SRAM groups' trees and the
 deepest gate tap, which reach 1,041.5 and 1,009.5 ps. The last routed top,
@@ -83,8 +92,8 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +10.3 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 54 (7535eb8), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.0 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | not routed on the current outline; -55.8 ps on run 56's first global routes with the clock nets at default width (ee250ca); -24.2 ps on run 54's first global routes (7535eb8), whose clock rule did not route (run 55); built by make from synthesis: -70.7 ps at the clock tree stage (run 48), -34.5 ps on first global routes with the resistance-aware layer assignment and no repair there (run 49; -211.1 ps without it, run 48), -25.6 ps after the ECO stage's repair tried on those routes' parasitics (run 50, the word gates' enables, C3); last routed top -35.5 ps (run 28, earlier tile) | runs 48 (a5bd802), 49 (1401fc0), 50 (d1ce259), run 28 (1943699) |
-| Hold, top | met at FF | not routed; -34.6 ps on run 56's first global routes (ee250ca), -24.5 ps on run 54's; +0.2 ps after 11,981 hold buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 48), -23.7 ps on first global routes (run 49), +3.4 ps after the ECO stage's repair tried on their parasitics (run 50, 243 buffers); last routed top -94.5 ps (run 28) | runs 56, 54, 48, 49, 50, run 28 |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | routed (run 57, afe9ee0): -60.2 ps on its extraction before the ECO, +2.6 ps on the ECO round's estimate, not yet routed; flat timing -85.9 ps at SS before the ECO; before it: -55.8 ps on run 56's first global routes with the clock nets at default width (ee250ca); -24.2 ps on run 54's first global routes (7535eb8), whose clock rule did not route (run 55); built by make from synthesis: -70.7 ps at the clock tree stage (run 48), -34.5 ps on first global routes with the resistance-aware layer assignment and no repair there (run 49; -211.1 ps without it, run 48), -25.6 ps after the ECO stage's repair tried on those routes' parasitics (run 50, the word gates' enables, C3); last routed top -35.5 ps (run 28, earlier tile) | runs 48 (a5bd802), 49 (1401fc0), 50 (d1ce259), run 28 (1943699) |
+| Hold, top | met at FF | routed (run 57, afe9ee0): -65.1 ps on its extraction before the ECO, +5.0 ps on the ECO round's estimate, not yet routed; before it: -34.6 ps on run 56's first global routes (ee250ca), -24.5 ps on run 54's; +0.2 ps after 11,981 hold buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 48), -23.7 ps on first global routes (run 49), +3.4 ps after the ECO stage's repair tried on their parasitics (run 50, 243 buffers); last routed top -94.5 ps (run 28) | runs 56, 54, 48, 49, 50, run 28 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
@@ -106,7 +115,8 @@ Figures here come from the commits and runs named. The tile's sign-off build is
 run 54, made by make from an empty folder at 7535eb8, whose tile scripts are
 those of run 51 at 29529a4; the commit that records it changes only records
 and documents. The top's stages of run 54 are at the same commit, run 55 at
-b4cd23f and run 56 at ee250ca. CI passed at b4cd23f (1,419 s).
+b4cd23f, run 56 at ee250ca and run 57 (routing, the ECO's first round and
+the flat timing before the ECO) at afe9ee0. CI passed at afe9ee0 (1,601 s).
 
 Closed:
 - Specification, interface, integration notes and design review (doc/), with
@@ -163,9 +173,19 @@ violations remained, all of them on the clock script's nets and 1,023 of them
 rectangle-only markers from the rule's double width. With the width back at
 the default (run 56, twelfth pass), the routing was stopped at 60% of its
 first pass (10,871 violations, where run 54 had 12,438) to end the session.
+Run 57 routed run 56's global routes to no violation in seven passes
+(thirteenth pass), so the routing itself is no longer open; what follows it
+is.
 - The top's ECO stage keeps a checkpoint after each round's repair and after
   its first round's routing, under the stage's input hash, so that a later
-  session can go on from there; it has not run on a routed top.
+  session can go on from there. On run 57 its first round's repair ended at
+  +2.6 ps setup and +5.0 ps hold on its estimate and was kept; its routing
+  was stopped at 883 violations at 80% of its second pass. The final stage, the
+  views, the picture of the routed top and the top's sign-off wait on it.
+- The flat timing of the routed top before its ECO fails at SS on the word
+  gates' enables behind `sample_valid` (-85.9 ps) while the ECO stage's own
+  timing finds no word gate failing; that disagreement is not yet explained.
+  FF was not run.
 - The top's setup. With the resistance-aware layer assignment the bank read
   into the tiles is no longer the worst path on the first global routes
   (-25.6 ps in `g_tile[4]`, against -211.1 ps without it). `sample_valid` into
