@@ -41,7 +41,10 @@ Use
     scripts/scan_shift.py dfse_tile build/dfse_tile/final.v --chains build/dfse_tile/scan_chains.txt
     scripts/scan_shift.py dfse build/dfse/final.v --block build/dfse_tile/final.v --chains build/dfse/scan_chains.txt
     scripts/four_state.py dfse_tile
-    scripts/four_state.py dfse --netlist build/dfse/final.v --block build/dfse_tile/final.v
+    scripts/four_state.py dfse
+    scripts/four_state.py dfse_tile --netlist build/dfse_tile/final.v --out build/scripts/four_state_tile_netlist
+    scripts/four_state.py dfse --netlist build/dfse/final.v --block build/dfse_tile/final.v \
+        --out build/scripts/four_state_top_netlist
     LEVEL=dfse_tile DATABASE=build/dfse_tile/final.odb SPEF=build/dfse_tile/final.spef \
         openroad -exit scripts/level_report.tcl
     CORNER=SS sta -exit scripts/flat_timing.tcl
@@ -55,7 +58,11 @@ The simulations write their benches, cell models and logs under
 build/scripts/, and the flat timing its reports under build/scripts/flat_timing.
 The flat timing reads ``TOP_NETLIST``, ``TILE_NETLIST``, ``TOP_SPEF``,
 ``TILE_SPEF`` and ``SDC`` from the environment, by default the flow's final
-netlists and SPEFs and the top's functional constraints. The level figures read
+netlists and SPEFs and the top's functional constraints as its views resolve
+them (build/dfse/views/dfse_func.sdc), so that the port budgets stand at a
+register of the top's own mean clock arrival, as in the top's sign-off. The
+same constraints read from constraints/ in the flat session would place them
+at the mean over the tiles' registers as well. The level figures read
 ``SDC`` (by default the level's functional constraints) and ``SPEF``. The
 model check reads ``MODEL``, ``NETLIST``, ``SPEF`` and ``TILE_MODEL``, by
 default the views of its corner under build/dfse/views and
@@ -354,8 +361,8 @@ clock pin to a leaf, at 9f1d74e::
     four-state: 1565 read requests and 196 decision words checked, 0 unknown
     PASS four_state dfse_tile (netlist build/dfse_tile/final.v)
 
-The first four-state run is the one that ``make signoff`` makes, on the RTL,
-and the second ran on the routed netlist of run 37 with ``--netlist``.
+The first four-state run is on the RTL and the second on the routed netlist
+of run 37 with ``--netlist``. ``make signoff`` now makes both at each level.
 
 The top's own checks did not run on this build, because no top was routed on
 the new outline. The top's synthesized netlist with its clock gates has 7,200
@@ -443,6 +450,8 @@ flat_timing        the top's SDC with a 900 ps ``clk`` period, on  ``64 engine l
                    the synthesized netlists (+67.9 ps worst at     engine loops with negative slack``
                    1,000 ps)
 flat_timing        no top SPEF at its default path                 ``top SPEF build/dfse/final.spef is missing``
+flat_timing        a constraints path that holds no file, on the   ``constraints build/checks/none.sdc is
+                   synthesized netlists                            missing``
 scan_shift         the routed top of run 22 with one tile chain's  the trace finds 59,016 of 60,688 scan flops
                    scan_en gate held off (``.A(1'b0)`` on the AND  on the chains; the FAIL line was not awaited,
                    that feeds ``tile_scan_in[5]``)                 since the top's simulation takes 45 minutes

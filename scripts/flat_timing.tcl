@@ -3,7 +3,7 @@ set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : 
 set tile_netlist [expr {[info exists ::env(TILE_NETLIST)] ? $::env(TILE_NETLIST) : "build/dfse_tile/final.v"}]
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "build/dfse/final.spef"}]
 set tile_spef [expr {[info exists ::env(TILE_SPEF)] ? $::env(TILE_SPEF) : "build/dfse_tile/final.spef"}]
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/dfse_func.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "build/dfse/views/dfse_func.sdc"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set report_dir [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/scripts/flat_timing"}]
 file mkdir $report_dir
@@ -90,6 +90,10 @@ if {$top_spef ne "none" && $tile_spef ne "none"} {
     set ::clock_tree_built 1
 }
 
+# The top's constraints are read as its views resolve them, with the port budgets at a register
+# of the top's own mean arrival, as the top is signed off. Read from constraints/ in this flat
+# session, they would place the budgets at the mean over the tiles' registers as well.
+need_file $sdc "constraints"
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

@@ -43,6 +43,10 @@ step top_scan_shift python3 scripts/scan_shift.py dfse build/dfse/final.v \
     --block build/dfse_tile/final.v --chains build/dfse/scan_chains.txt
 step tile_four_state python3 scripts/four_state.py dfse_tile
 step top_four_state python3 scripts/four_state.py dfse
+step tile_four_state_netlist python3 scripts/four_state.py dfse_tile --netlist build/dfse_tile/final.v \
+    --out build/scripts/four_state_tile_netlist
+step top_four_state_netlist python3 scripts/four_state.py dfse --netlist build/dfse/final.v \
+    --block build/dfse_tile/final.v --out build/scripts/four_state_top_netlist
 step tile_figures env LEVEL=dfse_tile DATABASE=build/dfse_tile/final.odb SPEF=build/dfse_tile/final.spef \
     openroad -no_splash -exit scripts/level_report.tcl
 step top_figures env LEVEL=dfse DATABASE=build/dfse/final.odb SPEF=build/dfse/final.spef \
