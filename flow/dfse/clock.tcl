@@ -784,6 +784,12 @@ proc settle {} {
     estimate_parasitics -placement
 }
 
+# The trees are measured and padded with clock wires at M6's resistance, while the builder above
+# spaced its buffers for M5. The global routes put the script's long nets mostly on M6 and M7
+# (about 9,500 of their 12,000 um of guides in run 57), and measured at M5 the routed trees came
+# 120 to 250 ps before the estimate that padded them, the long SRAM trees most.
+set_wire_rc -clock -layer M6
+
 # a BUFx4 with its short wire adds about 26 ps at SS (seen in a trial on the placed top)
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set pad_delay 26.0
