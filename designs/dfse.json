@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=latency",
       "+test=core_reset",
+      "+test=reset_pulse",
       "+test=apb_reset",
       "+test=commit",
       "+test=stop",

@@ -36,6 +36,8 @@ module dfse
 
   // resets and crossings
   logic                                                core_reset_n;
+  logic                                                tile_reset_n;
+  logic                                                core_reset_tail;
   logic                                                apb_reset_n;
   logic                                                apb_enable;
   logic                                                enable;
@@ -108,8 +110,18 @@ module dfse
     .clk         (clk),
     .reset_n_in  (rst_n),
     .test_mode   (test_mode),
-    .reset_n_out (core_reset_n)
+    .reset_n_out (tile_reset_n)
   );
+
+  // Each tile takes its reset through one more flop (dfse_tile), so its logic is reset one
+  // edge after the top's. The top's logic keeps its reset one edge longer than the tiles'
+  // port, so that every reset of the top covers the tiles' last reset edge, however short the
+  // pulse on rst_n, and the top never samples a tile output from before the tiles' reset.
+  always_ff @(posedge clk) begin
+    core_reset_tail <= tile_reset_n;
+  end
+
+  assign core_reset_n = test_mode ? rst_n : tile_reset_n && core_reset_tail;
 
   dfse_reset_sync u_reset_sync_apb (
     .clk         (pclk),
@@ -258,7 +270,7 @@ module dfse
 
     dfse_tile u_tile (
       .clk                  (clk),
-      .rst_n                (core_reset_n),
+      .rst_n                (tile_reset_n),
       .scan_en              (scan_en),
       .test_mode            (test_mode),
       .scan_in              (tile_scan_in[t]),

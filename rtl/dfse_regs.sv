@@ -57,6 +57,7 @@ module dfse_regs
 
   logic                                acknowledge;
   logic                                request;
+  logic                                request_stale;
   logic                                snapshot_seen;
   logic                                snapshot_fresh;
   logic                                snapshot_configured;
@@ -244,7 +245,7 @@ module dfse_regs
   // status snapshot
 
   assign {snapshot_fresh, snapshot_configured, snapshot_late_toggle, snapshot_active_block, snapshot_lost_count} = snapshot;
-  assign status_capture = request && !status_acknowledge;
+  assign status_capture = request && !status_acknowledge && !request_stale;
   assign late_set = status_capture && snapshot_seen && !snapshot_fresh && snapshot_late_toggle != late_toggle;
   assign lost_set = status_capture && snapshot_seen && !snapshot_fresh && snapshot_lost_count != lost_count
                     && snapshot_lost_count != '0;
@@ -254,6 +255,17 @@ module dfse_regs
       status_acknowledge <= 1'b0;
     end else begin
       status_acknowledge <= request;
+    end
+  end
+
+  // A request that is still raised when presetn ends carries a snapshot taken before or during
+  // the reset: it is acknowledged without a copy, and the first snapshot after the reset is the
+  // core's next one.
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      request_stale <= 1'b1;
+    end else if (!request) begin
+      request_stale <= 1'b0;
     end
   end
 

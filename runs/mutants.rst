@@ -82,3 +82,29 @@ top, control logic     19 of 20          ``!cleaned_valid`` in start_ready
 
 None of these can be shown at the top's ports by legal input, so no new
 stimulus was added for them.
+
+Draw after the reset repair
+---------------------------
+
+The reset repair on 7c856ca (``tile_reset_n``, ``core_reset_tail`` and
+``request_stale``) moved the draw at the top again. It was taken with the bench
+that adds the run ``reset_pulse`` and the third stream of ``apb_reset``
+(run record core_reset_pulse), with::
+
+    signoff run signoff/dfse.toml -j 2 --only lock,design,bench,mutants,coverage --out build/h1/top
+
+=====================  ================  ============================================
+Level and draw         Caught            Survivors
+=====================  ================  ============================================
+top, all modules       29 of 30          collector wait on two full slots, constant
+                                         2 read as 3 (not reachable)
+top, control logic     19 of 20          ``!cleaned_valid`` in start_ready
+                                         (redundant)
+=====================  ================  ============================================
+
+The survivors are the two of the draw before. The draw now holds
+``core_reset_tail`` stuck at 1, which only ``reset_pulse`` catches. Coverage of
+all runs together is 99.9% of lines (746 of 747) and 98.6% of branches (287 of
+291). The branch left besides those of the last coverage record is the
+``test_mode`` arm of ``core_reset_n``, which only scan shift reaches. The tile
+was not drawn again.

@@ -12,6 +12,7 @@ module dfse_tb;
   localparam int LATENCY_LIMIT = 640;
   localparam int SLOT_STOP_BLOCK = 77;
   localparam int SNAPSHOT_WAIT = 40;
+  localparam int RESET_PULSES = 24;
   localparam int ERROR_LIMIT = 20;
   localparam int NEVER = 32'h7fff_ffff;
 
@@ -27,6 +28,7 @@ module dfse_tb;
   localparam int FEED_FULL = 0;
   localparam int FEED_LANE = 1;
   localparam int FEED_RANDOM = 2;
+  localparam int FEED_BURST = 3;
 
   // register map
   localparam logic [11:0] CTRL = 12'h000;
@@ -313,6 +315,7 @@ module dfse_tb;
 
   // output monitor
   int reset_cycles = 0;
+  int reset_cycle = NEVER;
   bit armed = 1'b0;
   bit have_last = 1'b0;
   logic [127:0] last_data = '0;
@@ -326,14 +329,23 @@ module dfse_tb;
       reset_cycles++;
     else
       reset_cycles = 0;
+    if (reset_cycles == 1)
+      reset_cycle = cycle;
     if (reset_cycles == 8)
       armed = 1'b1;
     if (!rst_n)
       have_last = 1'b0;
     if (!rst_n && reset_cycles > RESET_GRACE)
       stream_live = 1'b0;
-    if (armed && reset_cycles == RESET_GRACE + 1 && decision_data !== '0)
-      fail($sformatf("decision_data is %h on the third clk edge of rst_n, expected 0", decision_data));
+
+    // A pulse that one edge samples low clears the outputs at the same edge as a long reset,
+    // while beats of the old stream may still leave in the two cycles before it.
+    if (cycle - reset_cycle == RESET_GRACE) begin
+      stream_live = 1'b0;
+      have_last = 1'b0;
+      if (armed && decision_data !== '0)
+        fail($sformatf("decision_data is %h on the third clk edge after rst_n fell, expected 0", decision_data));
+    end
 
     if (armed) begin
       if (sample_valid && sample_beat >= 0) begin
@@ -364,6 +376,9 @@ module dfse_tb;
   int feed_end = 0;
   int feed_percent = 60;
   int lane_phase = 0;
+  int burst_valid = 850;
+  int burst_period = 1024;
+  int burst_start = 0;
   bit garbage = 1'b0;
   bit hold_core_reset = 1'b1;
   bit beat_at_release = 1'b0;
@@ -380,6 +395,7 @@ module dfse_tb;
     case (feed_mode)
       FEED_FULL: return 1'b1;
       FEED_LANE: return ((lane_phase + 1) * 425) / 512 != (lane_phase * 425) / 512;
+      FEED_BURST: return (cycle - burst_start) % burst_period < burst_valid;
       default: return $urandom_range(99) < feed_percent;
     endcase
   endfunction
@@ -409,6 +425,7 @@ module dfse_tb;
   task automatic feed(int mode, int beats);
     feed_mode = mode;
     feed_end = beats;
+    burst_start = cycle + 1;
   endtask
 
   task automatic wait_fed();
@@ -713,19 +730,25 @@ module dfse_tb;
     apb_expect(LOST_COUNT, lost_count, "LOST_COUNT after a W1C of LOST");
   endtask
 
+  // +burst_valid=N offers N valid beats at the start of every burst_period cycles, over +beats
+  // of the repeated stream, in place of the lane pattern. Such bunched input lies outside the
+  // latency bound's conditions, so that run reports its figure without the limit.
   task automatic run_latency();
+    bit burst;
+    burst = $value$plusargs("burst_valid=%d", burst_valid);
+    void'($value$plusargs("burst_period=%d", burst_period));
     power_on();
     configure(SET_A, 0);
-    start_epoch(SET_A, CASE_STREAM, 1'b0);
-    feed(FEED_LANE, case_feed());
+    start_epoch(SET_A, CASE_STREAM, burst);
+    feed(burst ? FEED_BURST : FEED_LANE, burst ? workload_beats : case_feed());
     wait_fed();
     wait_blocks(completed_blocks(), 1500, "end of the stream");
     idle_cycles(800);
-    expect_blocks(case_blocks(), "end of the stream");
+    expect_blocks(burst ? completed_blocks() : case_blocks(), "end of the stream");
     if (out_block <= 16 * ENGINES_PER_TILE)
       fail($sformatf("the stream ended at block %0d, before every slot was reused", out_block));
     $display("FIGURE latency_cycles %0d", max_latency);
-    if (max_latency > LATENCY_LIMIT)
+    if (max_latency > LATENCY_LIMIT && !burst)
       fail($sformatf("a decision left %0d cycles after its sample entered, over the limit of %0d", max_latency, LATENCY_LIMIT));
     settle();
     apb_expect(STATUS, CONFIGURED, "end of the stream");
@@ -823,6 +846,101 @@ module dfse_tb;
     expect_blocks(20, "stream after the third rst_n");
   endtask
 
+  // Every stream starts at phase 0 of the lane pattern, so it repeats the one before it cycle
+  // for cycle. Pulse p comes p cycles after block 128 began to leave, and the pulses step through
+  // 24 cycles, about two and a half blocks, as the tiles' reset edge meets a last word only by
+  // chance.
+  task automatic run_reset_pulse();
+    int sets [4] = '{SET_B, SET_C, SET_S, SET_A};
+    int set;
+    power_on();
+    configure(SET_A, 0);
+    start_epoch(SET_A, CASE_STREAM, 1'b0);
+    @(negedge clk);
+    lane_phase = 0;
+    feed(FEED_LANE, case_feed());
+
+    for (int pulse = 0; pulse < RESET_PULSES; pulse++) begin
+      wait (8 * out_block + out_beat > 8 * 16 * ENGINES_PER_TILE);
+      repeat (pulse) @(negedge clk);
+      hold_core_reset = 1'b1;
+      @(negedge clk);
+      hold_core_reset = 1'b0;
+      feed_end = feed_next;
+      $display("core reset pulse %0d at cycle %0d, %0d cycles after block 128 began to leave",
+               pulse, cycle, cycle - out_cycle[8 * 16 * ENGINES_PER_TILE]);
+
+      // restart as after any core reset
+      set = sets[pulse % 4];
+      garbage = 1'b1;
+      write_coefs(set);
+      apb_write(CTRL, 1);
+      garbage = 1'b0;
+      apb_write(COMMIT, 1);
+      wait_status(CONFIGURED | PENDING, CONFIGURED, 200, "commit after a core reset pulse");
+      start_epoch(set, CASE_STREAM, 1'b0);
+      @(negedge clk);
+      lane_phase = 0;
+      feed(FEED_LANE, case_feed());
+    end
+
+    wait_fed();
+    wait_blocks(completed_blocks(), 1500, "end of the stream after the last pulse");
+    idle_cycles(800);
+    expect_blocks(case_blocks(), "end of the stream after the last pulse");
+  endtask
+
+  // Release presetn and read ACTIVE_BLOCK, STATUS and LOST_COUNT back to back from the first
+  // pclk cycle after it. Each read is sampled at the edge before its completing edge, so a
+  // read sampled at t sees a snapshot taken by t - 10 ns and the arrival of the first snapshot
+  // is bracketed by two reads.
+  task automatic snapshot_after_presetn(int earliest, int latest, string what, output int active);
+    logic [11:0] address;
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    realtime released;
+    realtime sampled;
+    realtime empty_at;
+    realtime seen_at;
+    active = -1;
+    empty_at = 0.0;
+    seen_at = -1.0;
+    pclk_edge();
+    presetn = 1'b1;
+    released = $realtime;
+    for (int i = 0; i < 15; i++) begin
+      address = i % 3 == 0 ? ACTIVE_BLOCK : i % 3 == 1 ? STATUS : LOST_COUNT;
+      apb_transfer(1'b0, address, '0, read_data, error, waits, 1'b1);
+      sampled = $realtime - 11.0 - released;
+      if (error || waits != (i == 0 ? 2 : 0))
+        fail($sformatf("%s: read %0d after presetn completed with pslverr %b after %0d wait cycles", what, i, error, waits));
+      if (seen_at < 0.0 && read_data != 0)
+        seen_at = sampled;
+      if (seen_at < 0.0)
+        empty_at = sampled;
+      else if (address == STATUS && read_data != CONFIGURED)
+        fail($sformatf("%s: STATUS read %h %0.1f ns after presetn, expected %h", what, read_data, sampled, CONFIGURED));
+      else if (address == LOST_COUNT && read_data != 0)
+        fail($sformatf("%s: LOST_COUNT read %0d %0.1f ns after presetn, expected 0", what, read_data, sampled));
+      else if (address == ACTIVE_BLOCK && active < 0 && (read_data < earliest || read_data > latest))
+        fail($sformatf("%s: ACTIVE_BLOCK read %0d %0.1f ns after presetn, expected %0d to %0d",
+                       what, read_data, sampled, earliest, latest));
+      else if (address == ACTIVE_BLOCK && active >= 0 && read_data != active)
+        fail($sformatf("%s: ACTIVE_BLOCK read %0d %0.1f ns after presetn, after it had read %0d",
+                       what, read_data, sampled, active));
+      if (seen_at >= 0.0 && address == ACTIVE_BLOCK)
+        active = read_data;
+    end
+    if (seen_at < 0.0)
+      fail($sformatf("%s: no snapshot within %0.1f ns after presetn", what, empty_at));
+    else if (seen_at - 10.0 > 100.0)
+      fail($sformatf("%s: the first snapshot after presetn came %0.1f to %0.1f ns after it rose, over 100 ns",
+                     what, empty_at, seen_at - 10.0));
+    else
+      $display("%s: first snapshot %0.1f to %0.1f ns after presetn rose", what, empty_at, seen_at - 10.0);
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] read_data;
     bit error;
@@ -832,6 +950,11 @@ module dfse_tb;
     int switch_third;
     int switch_fourth;
     int switch_fifth;
+    int switch_sixth;
+    int switch_seventh;
+    int earliest;
+    int latest;
+    int active;
     power_on();
     configure(SET_A, 0);
     start_epoch(SET_A, CASE_STREAM, 1'b0);
@@ -1000,6 +1123,63 @@ module dfse_tb;
     wait_blocks(completed_blocks(), 1500, "end of the second stream");
     idle_cycles(800);
     expect_blocks(case_blocks(), "end of the second stream");
+
+    // third stream at the lane rate, with switches inside two presetn pulses
+    @(posedge clk);
+    hold_core_reset = 1'b1;
+    repeat (20) @(posedge clk);
+    hold_core_reset = 1'b0;
+    configure(SET_A, 0);
+    start_epoch(SET_A, CASE_STREAM, 1'b1);
+    write_coefs(SET_B);
+    feed(FEED_LANE, MAX_BEATS - 16);
+    switch_sixth = current_block() + 8;
+    apb_write(SWITCH_BLOCK, switch_sixth);
+    apb_write(COMMIT, 1);
+    add_switch(switch_sixth, SET_B);
+    write_coefs(SET_C);
+    wait_status(PENDING, 0, 300, "switch before the long presetn");
+
+    // The core switches 30 blocks ahead while the register block is in reset. The snapshot
+    // that was in flight when presetn fell still shows the switch before.
+    switch_seventh = current_block() + 30;
+    apb_write(SWITCH_BLOCK, switch_seventh);
+    apb_write(COMMIT, 1);
+    add_switch(switch_seventh, SET_C);
+    #2;
+    presetn = 1'b0;
+    repeat (250) @(posedge pclk);
+    if (current_block() < switch_seventh + 8)
+      fail($sformatf("presetn ended at block %0d, before the switch at block %0d", current_block(), switch_seventh));
+    snapshot_after_presetn(switch_seventh, switch_seventh, "switch during presetn", active);
+
+    // The named block is behind, so the switch is late. The input stops until the register
+    // block is in reset, so the switch comes at the first dispatch after that.
+    feed_end = feed_next;
+    write_coefs(SET_A);
+    earliest = current_block();
+    latest = earliest + 2;
+    hold_from = earliest - 2;
+    apb_write(SWITCH_BLOCK, earliest - 3);
+    apb_write(COMMIT, 1);
+    #2;
+    presetn = 1'b0;
+    repeat (30) @(posedge pclk);
+    feed(FEED_LANE, MAX_BEATS - 16);
+    repeat (70) @(posedge pclk);
+    snapshot_after_presetn(earliest, latest, "late switch during presetn", active);
+    $display("late switch at block %0d during presetn, named block %0d", active, earliest - 3);
+    add_switch(active, SET_A);
+    hold_from = NEVER;
+    settle();
+    apb_expect(STATUS, CONFIGURED, "late switch during presetn, later snapshots:");
+    apb_expect(ACTIVE_BLOCK, active, "late switch during presetn, later snapshots:");
+
+    feed_end = 8 * (current_block() + 12) + 8;
+    wait_fed();
+    wait_blocks(completed_blocks(), 1500, "end of the third stream");
+    idle_cycles(800);
+    expect_blocks(completed_blocks(), "end of the third stream");
   endtask
 
   task automatic run_commit();
@@ -1437,8 +1617,8 @@ module dfse_tb;
 
   // watchdog
   initial begin
-    #60us;
-    fail("watchdog: the run did not finish within 60 us");
+    #100us;
+    fail("watchdog: the run did not finish within 100 us");
     finish_run();
   end
 
@@ -1454,6 +1634,7 @@ module dfse_tb;
       "workload": run_workload();
       "latency": run_latency();
       "core_reset": run_core_reset();
+      "reset_pulse": run_reset_pulse();
       "apb_reset": run_apb_reset();
       "commit": run_commit();
       "stop": run_stop();

@@ -364,6 +364,35 @@ module dfse_regs_tb;
       repeat (4) after_edge();
     end
 
+    // A request held across presetn carries a snapshot from before the reset. It is
+    // acknowledged without a copy, and the core's next snapshot is the first.
+    after_edge();
+    active_block = 16'h0123;
+    late_toggle = !late_toggle;
+    lost_count = lost_count + 1'b1;
+    snapshot = {fresh, configured, late_toggle, active_block, lost_count};
+    status_request = 1'b1;
+    presetn = 1'b0;
+    repeat (4) after_edge();
+    presetn = 1'b1;
+    while (!status_acknowledge)
+      after_edge();
+    status_request = 1'b0;
+    while (status_acknowledge)
+      after_edge();
+    read(ACTIVE_BLOCK, data);
+    if (data !== 0)
+      fail($sformatf("ACTIVE_BLOCK %h after a request held across presetn, expected 0", data));
+    expect_status(32'h0, "request held across presetn");
+    active_block = 16'h0456;
+    late_toggle = !late_toggle;
+    lost_count = lost_count + 1'b1;
+    refresh();
+    read(ACTIVE_BLOCK, data);
+    if (data !== 32'h0456)
+      fail($sformatf("ACTIVE_BLOCK %h after the first snapshot after presetn, expected 00000456", data));
+    expect_status(32'h1, "first snapshot after a request held across presetn");
+
     if (errors == 0)
       $display("BENCH PASS");
     else
