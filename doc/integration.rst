@@ -366,8 +366,9 @@ Reset and start-up
 Both resets act synchronously, so ``clk`` and ``pclk`` must run while
 ``rst_n`` and ``presetn`` are low. Neither the specification nor the
 interface sets a minimum width. The bench holds ``presetn`` for 6 ``pclk``
-cycles and ``rst_n`` for 64 ``clk`` cycles at power-on, and these are the
-widths that were verified.
+cycles and ``rst_n`` for 64 ``clk`` cycles at power-on. Its ``reset_pulse``
+run applies pulses on ``rst_n`` that one ``clk`` edge samples low while
+decisions leave, which the interface gives as full core resets (Resets).
 
 After power-on software writes the tap and level registers and COMMIT. The
 first commit after a core reset applies from block 0, whatever SWITCH_BLOCK
@@ -378,7 +379,7 @@ with ``apb_pready`` low until the register block's reset has been released,
 so it is not lost. The sequence and the commit rules are given in the
 specification (Coefficient sets and start-up) and the interface (Registers,
 Requests that meet). What each reset does alone, and that software must
-commit again after ``rst_n``, is given in the interface (Each reset alone).
+commit again after ``rst_n``, is given in the interface (Resets).
 
 A later coefficient set is loaded with COMMIT and switches at the block that
 SWITCH_BLOCK names. COMMIT is refused with ``apb_pslverr`` while STATUS.PENDING
@@ -386,8 +387,10 @@ is set. STATUS.LATE records a switch that came after the named block, because
 that block had already been dispatched.
 
 The FEC's deskew budget takes a decision at most 640 cycles after its sample.
-The bench's latency run measures 617 cycles, which the sign-off runs of both
-levels record (runs 28 and 33).
+The bench's latency run, at the lane rate with its idle cycles spread evenly,
+measures 617 cycles, which the sign-off runs of both levels record (runs 28
+and 33). The bound holds only while the idle cycles stay spread
+(specification, Latency).
 
 Scan
 ----

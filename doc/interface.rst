@@ -67,6 +67,12 @@ the 12th. STATUS.CONFIGURED shows the landing later than that, so a stream
 started after CONFIGURED reads 1 and ENABLE has been written begins with its
 first beat.
 
+Every accepted COMMIT lands in the same way, at the 11th or 12th ``clk`` edge
+after its completing ``pclk`` edge, unless it waits for the end of a core reset
+or, after ``presetn``, behind an earlier switch. A block whose beat 8k-1 is
+sampled at the 11th edge or later is dispatched after the landing and can be
+named in SWITCH_BLOCK without LATE.
+
 Decision port
 ~~~~~~~~~~~~~
 
@@ -78,8 +84,8 @@ block leaves only after its trailing beat 8k+8 has been taken at the sample
 port, so blocks wait while the input stops. A lost block leaves as eight beats
 of zeros. The port has no back-pressure.
 
-``rst_n`` clears ``decision_valid`` and ``decision_data`` to 0 at the third edge
-that samples it low (see Resets).
+``rst_n`` clears ``decision_valid`` and ``decision_data`` to 0 at the second edge
+after the first one that samples it low (see Resets).
 
 APB port
 ~~~~~~~~
@@ -139,9 +145,11 @@ STATUS.CONFIGURED
 STATUS.PENDING
    Set from the edge that completes an accepted COMMIT until the core's
    acknowledge has been seen to fall. The core acknowledges once the switch has
-   happened and no block uses the old coefficient slot. After ``presetn``,
-   PENDING also reads 1 until the core has dropped the acknowledge of a
-   handshake that the reset cut short.
+   happened and no block uses the old coefficient slot. PENDING falls at most
+   400 ns after the later of the switch and the point at which an engine
+   finishes the last block that uses the old set. After ``presetn``, PENDING
+   also reads 1 until the core has dropped the acknowledge of a handshake that
+   the reset cut short.
 
 STATUS.LATE
    Set when a switch came later than SWITCH_BLOCK because that block had already
@@ -175,7 +183,9 @@ setup cycle ended.
 
 STATUS.LATE is set by a change of a toggle bit in the snapshot, and STATUS.LOST
 by a change of LOST_COUNT to a value other than 0. The first snapshot after
-``presetn`` and the first after a core reset set neither bit. Between
+``presetn`` and the first after a core reset set neither bit. A snapshot that
+still waits for its acknowledge when ``presetn`` ends is dropped unread, and
+the register block copies the next one. Between
 ``presetn`` and the first snapshot after it, CONFIGURED, ACTIVE_BLOCK and
 LOST_COUNT read 0. Between a core reset and the first snapshot after it, they
 still show the core's state from before the reset. Either first snapshot
@@ -185,22 +195,30 @@ Resets
 ------
 
 Both reset pins pass two flops in their own clock domain, and every reset in
-the design is synchronous. A reset therefore takes effect at the third edge
-that samples its pin low and is last applied at the second edge that samples
-it high. In ``test_mode`` the pins act directly.
+the design is synchronous. A reset therefore takes effect at the second edge
+after the first one that samples its pin low. ``presetn`` is last applied at
+the second edge that samples it high, and ``rst_n`` at the third. In
+``test_mode`` the pins act directly.
 
 ``rst_n`` alone
-   The feeder, the tiles, the drain, the core side of both handshakes and both
-   coefficient slots are reset from the third ``clk`` edge that samples
-   ``rst_n`` low, and the tiles one edge later. ``decision_valid`` and
-   ``decision_data`` are 0 from that edge, and beats that leave before it are
-   decisions of the stream in progress. Blocks in flight are discarded. The
+   Let s be the first ``clk`` edge that samples ``rst_n`` low and e the last,
+   which may be the same edge. The feeder, the drain, the core side of both
+   handshakes and both coefficient slots are reset at edges s + 2 to e + 3.
+   Each tile takes the reset through one more flop and is reset at edges
+   s + 3 to e + 3, so the top's logic is in reset at every edge at which a
+   tile is. A pulse that only one or two edges sample low is therefore a full
+   core reset with the same outcome as a longer one, and a pulse that no edge
+   samples has no effect. ``decision_valid`` and ``decision_data`` are 0 from
+   edge s + 2, and beats that leave before it are decisions of the stream in
+   progress. Blocks in flight are discarded. The
    register block keeps its values and answers without wait cycles throughout.
    STATUS.CONFIGURED reads 0 from the first snapshot after the reset. Software
    commits again, and the stream restarts at beat 0 with the first valid beat
    after that commit has landed while ENABLE is set. A commit request that is
    still raised when the reset ends is served as a new one, so in that case the
-   stream restarts without a further COMMIT.
+   stream restarts without a further COMMIT. The first beat that sees the core
+   configured is then the one sampled at the 9th ``clk`` edge after the last
+   edge at which the reset is applied (the 12th that samples ``rst_n`` high).
 
 ``presetn`` alone
    Every register in the table and the commit request are reset. The held set
@@ -209,7 +227,9 @@ it high. In ``test_mode`` the pins act directly.
    the third that samples it high, so a transfer set up in the first ``pclk``
    cycle after ``presetn`` rises waits two access cycles. A transfer that
    completes before ``apb_pready`` falls completes normally, and a write in it
-   is then reset. The core keeps its coefficient slots and runs the stream on.
+   is then reset. A write that completes at the edge at which ``apb_pready``
+   falls is reset at that edge and has no effect, so a COMMIT there is not
+   served. The core keeps its coefficient slots and runs the stream on.
    Since ENABLE has no effect on a running stream, decisions continue
    unchanged and the block numbering goes on. Software restores the registers,
    and its next commit switches at the block that SWITCH_BLOCK names.
@@ -275,10 +295,12 @@ memory or handshake, and the bench run (``+test``) or unit bench
      - PENDING stays set until that block is dispatched or a core reset ends
        the stream.
      - ``block_numbers``
-   * - Valid beat sampled within one cycle of the point at which the core
-       first sees ENABLE, or is first configured
-     - Free. The beat is dropped or becomes beat 0. Earlier beats are dropped
-       and later ones taken (see Sample port).
+   * - Valid beat sampled at the second ``clk`` edge after the ``pclk`` edge
+       that completes the CTRL write that sets ENABLE (the 11th after the one
+       that completes the first COMMIT after a core reset), whichever of the
+       two comes later
+     - Free. The beat is dropped or becomes beat 0. Beats sampled earlier are
+       dropped and later ones taken.
      - ``ties`` (beats before ENABLE dropped, the stream after it taken from
        beat 0)
    * - Feeder write and tile read on one sample bank in one cycle
@@ -354,10 +376,22 @@ memory or handshake, and the bench run (``+test``) or unit bench
        keeps its own set and block.
      - ``apb_reset``
    * - ``rst_n`` while decisions leave
-     - ``decision_valid`` and ``decision_data`` are 0 from the third edge that
-       samples ``rst_n`` low. Beats before that edge are decisions of the
-       stream in progress.
+     - ``decision_valid`` and ``decision_data`` are 0 from the second edge
+       after the first one that samples ``rst_n`` low. Beats before that edge
+       are decisions of the stream in progress.
      - ``core_reset`` (two resets in the middle of a block's beats)
+   * - ``rst_n`` pulse that one ``clk`` edge samples low while decisions leave
+     - A full core reset. Every decision of the next stream is right, also
+       where a tile's last decision word of the old stream met the reset.
+     - ``reset_pulse`` (24 such pulses over 24 consecutive cycles, each
+       followed by 128 checked blocks)
+   * - Status request still raised when ``presetn`` ends, its snapshot taken
+       before or during the reset
+     - Acknowledged without a copy. Reads return 0 until the next snapshot,
+       which sets neither LATE nor LOST and arrives within 100 ns after
+       ``presetn`` rises.
+     - ``apb_reset`` (a switch and a late switch during ``presetn``, reads
+       from the first ``pclk`` cycle after it), ``dfse_regs_tb``
    * - First COMMIT after a core reset, with ENABLE set and any SWITCH_BLOCK
      - Switches at once and applies from block 0, without LATE.
      - ``core_reset``, ``slots``
@@ -426,8 +460,9 @@ Times are in cycles at the tile's ports.
 
 Reset
    ``rst_n`` comes from the top's synchronizer and passes one more flop in the
-   tile, so the tile's logic is reset one edge after the top's. In
-   ``test_mode`` the port acts directly.
+   tile, so the tile's logic is reset one edge after the top's. The top holds
+   its own logic in reset one edge longer than the port, so both leave the
+   reset at the same edge. In ``test_mode`` the port acts directly.
 
 Dispatch
    ``dispatch_engine``, ``dispatch_sample_slot``, ``dispatch_coef_slot`` and

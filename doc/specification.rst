@@ -16,8 +16,9 @@ tile, ``dfse_tile``, which is hardened once and placed eight times in the top,
 in-order drain and the APB register block.
 
 The number of engines in a tile is ``ENGINES_PER_TILE`` (E below) in
-``dfse_pkg``. It may be 8, 9 or 10, and it is never overridden at an instance.
-It is set to 8, the value that comes nearest the planned size (see Budgets).
+``dfse_pkg``, and it is never overridden at an instance. E is 8. The decision
+buffers hold no larger value (see Decision slots), and the package stops
+elaboration for any E above 8.
 
 Data flow
 ---------
@@ -128,7 +129,8 @@ keeps its alignment. Each lost block increments the lost-block counter and sets
 the sticky LOST status bit.
 
 Loss occurs only when the input runs faster than the engines, above
-8E x 512 / 576 symbols per cycle on average over several blocks.
+8E x 512 / (576 + g) symbols per cycle (56.6 at E = 8, see Budgets) on average
+over several blocks.
 
 Engine arithmetic
 -----------------
@@ -289,7 +291,9 @@ dispatched when ``(SWITCH_BLOCK - D) mod 65536 >= 32768``, D being the number of
 the next block to be dispatched. Software can therefore name a block at most
 32767 blocks ahead (about 316 us at the lane rate), and the comparison is the
 same on either side of the counter's wrap. ACTIVE_BLOCK reads the block at which the last
-switch happened, so a reference model can follow every commit.
+switch happened, so a reference model can follow every commit. A lost block
+counts as dispatched, so a switch named at it happens there, without LATE, and
+ACTIVE_BLOCK shows it.
 
 The core acknowledges the request once the switch has happened and no running
 or queued block uses the old slot any more. Until the acknowledge has completed
@@ -372,18 +376,23 @@ slot is reused.
 Clocks, resets and modes
 ------------------------
 
-``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous. Every crossing goes
-through ``dfse_sync`` (two flops) or a four-phase request and acknowledge
-handshake with held data. There are three crossings: the commit handshake
-(pclk to clk, with the held set), the status handshake (clk to pclk, with a held
-snapshot of the core's status), and ENABLE (pclk to clk through ``dfse_sync``).
+``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous. ``pclk`` runs
+continuously in func, because the status snapshot is refreshed only while it
+runs. Every crossing goes through ``dfse_sync`` (two flops) or a four-phase
+request and acknowledge handshake with held data. There are three crossings:
+the commit handshake (pclk to clk, with the held set), the status handshake
+(clk to pclk, with a held snapshot of the core's status), and ENABLE (pclk to
+clk through ``dfse_sync``).
 
 Both resets are synchronized into their own domain and act synchronously. Every
 flop that holds control state has a synchronous reset. In test mode the
 synchronized resets are bypassed by the pins.
 
 ``rst_n`` alone resets the feeder, the tiles, the drain and the core side of
-both handshakes, and clears both coefficient slots. The register block keeps
+both handshakes, and clears both coefficient slots. The tiles take the reset
+through one more flop, and the top's own logic is held in reset one edge
+longer to match, so the top never runs at an edge at which a tile is reset,
+however short the pulse. The register block keeps
 its values and shows the core as unconfigured. The sample port ignores beats
 until software has committed again and the load has landed. A request that is
 still raised when the core reset ends is served then, like a new one.
@@ -647,7 +656,9 @@ Latency
 ~~~~~~~
 
 The FEC's deskew budget assumes that a decision leaves at most 640 cycles after
-its sample enters. The first decision of a block is the worst case.
+its sample enters. Latency is counted from the ``clk`` edge that samples beat 8k
+to the edge that samples the first ``decision_valid`` of block k, and the first
+decision of a block is the worst case.
 
 =====================================================================  ======
 Item                                                                   Cycles
@@ -657,21 +668,26 @@ read around the block's own write burst and the other engines' reads
 Engine, symbol 0 to symbol 575                                         575
 Engine pipeline, last decision, collector and tile write queue         up to 17
 Top write queue, drain order, buffer read, output flops                6
-Sum, first decision of a block, worst measured                         617
+Sum, first decision of a block, worst in the bench's latency run       617
 =====================================================================  ======
 
 The items are the largest seen in the bench's latency run, and the sum is its
-``FIGURE latency_cycles``. The plan's first estimate was 599 cycles. The engine
-start waits up to 19 cycles because the tile's other engines compete for the
-banks right after the block's own write burst, and the decision buffer read is
-pipelined in the top (read flop, buffer output flop, output flop) to keep the
-long read path off one cycle.
+``FIGURE latency_cycles``. That run offers the lane rate with one idle cycle
+after every four or five valid beats (87 idle cycles in every 512, evenly
+spread). The plan's first estimate was 599 cycles. The engine start waits up to
+19 cycles because the tile's other engines compete for the banks right after
+the block's own write burst, and the decision buffer read is pipelined in the
+top (read flop, buffer output flop, output flop) to keep the long read path off
+one cycle.
 
 The bound holds with the input at the lane rate, its idle cycles spread (no run
 of more than six valid beats between idle cycles) and no lost block. If the
 idle cycles bunch, for example 850 valid beats in a row, blocks k and k+64
-arrive 512 cycles apart and the latency of the later one can reach about 659
-cycles, so the bound is stated for spread idle cycles only.
+arrive 512 cycles apart while an engine takes 579 cycles a block, and block
+k+64 starts up to 67 cycles late. The latency run fed 850 valid beats in every
+1,024 cycles (``+test=latency +burst_valid=850 +burst_period=1024
++beats=12288``) reaches 685 cycles, so the bound is stated for spread idle
+cycles only.
 
 Engine loop
 ~~~~~~~~~~~
@@ -802,4 +818,11 @@ bf2fa5d  a gate for each word of a column's copy of the      review finding C2 (
          beat, four a column, 112 flops each                 a column, the copy's flops could not share a
                                                              clock tree with the two banks that each word
                                                              writes
+dcb07e0  the tiles take the synchronized core reset and the  a failing test: a pulse on ``rst_n`` that one edge
+         top's own logic keeps its reset one edge longer     samples low reset the top one edge before the
+         (``dfse``); the register block acknowledges         tiles, and a decision write queue counted a last
+         without a copy a status request still raised when   word of the old stream, so a later block left with
+         ``presetn`` ends (``dfse_regs``)                    a stale beat 7; the first snapshot after
+                                                             ``presetn`` was one from before the reset (run
+                                                             record core_reset_pulse)
 =======  ==================================================  ==================================================

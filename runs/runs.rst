@@ -9,140 +9,140 @@ placer's estimate at the end of global placement, or the global router's own
 figure at global route. Area is the placed cell area with taps, and the
 utilization of the core outside macros.
 
-=====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
-Run    Level      Change                           Stage    WNS, ps    TNS, ps  Hold    Overflow   DRC    Area, um2
-=====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
-1      dfse_tile  first synthesis, 76,643 cells    place    +12.3      0        --      --         --     10,233 (65%)
-2      dfse_tile  RTL at 85,446 cells              place    +13.2      0        --      1.50%      --     10,959 (70%)
-3      dfse_tile  scan enable tree buffered        place    +13.2      0        --      1.50%      --     11,049 (70%)
-4      dfse       bank rows abutting               pdn      --         --       --      --         --     --
-5      dfse       bank rows 4 um apart             gpl      --         --       --      0.59% (1)  --     --
-6      dfse       routability mode off at the top  gpl      -401       -81,141  --      --         --     5,776 (2)
-7      dfse       column stages kept, valids in    gpl (3)  -331       -27,348  --      --         --     --
+=====  =========  ===============================  ========  =========  =======  ======  =========  ======  =============
+Run    Level      Change                           Stage     WNS, ps    TNS, ps  Hold    Overflow   DRC     Area, um2
+=====  =========  ===============================  ========  =========  =======  ======  =========  ======  =============
+1      dfse_tile  first synthesis, 76,643 cells    place     +12.3      0        --      --         --      10,233 (65%)
+2      dfse_tile  RTL at 85,446 cells              place     +13.2      0        --      1.50%      --      10,959 (70%)
+3      dfse_tile  scan enable tree buffered        place     +13.2      0        --      1.50%      --      11,049 (70%)
+4      dfse       bank rows abutting               pdn       --         --       --      --         --      --
+5      dfse       bank rows 4 um apart             gpl       --         --       --      0.59% (1)  --      --
+6      dfse       routability mode off at the top  gpl       -401       -81,141  --      --         --      5,776 (2)
+7      dfse       column stages kept, valids in    gpl (3)   -331       -27,348  --      --         --      --
                   the middle
-8      dfse       pin channels without rows        place    -154       -3,860   --      --         --     187,752 (50%)
-9      dfse       input flops, slot choice in      place    -158       -989     --      --         --     187,995 (50%)
+8      dfse       pin channels without rows        place     -154       -3,860   --      --         --      187,752 (50%)
+9      dfse       input flops, slot choice in      place     -158       -989     --      --         --      187,995 (50%)
                   three cycles
-10     dfse       slot lookup beside each tile     place    +0.5       0        --      --         --     188,045 (50%)
-11     dfse_tile  scan stitched, clock tree        cts      -0.55      -0.55    +8.2    --         --     11,307 (72%)
-12     dfse_tile  global route on M2 to M5         groute   -57.3      -953     -2.1    0          --     11,384 (72%)
-13     dfse_tile  detailed route, fill, extracted  route    -51.4      -493     -1.3    0          0      11,331 (72%)
-14     dfse_tile  threshold-swap ECO, rejected     eco      -0.20      -0.20    -11.0   0          0 (4)  11,331 (72%)
-15     dfse       trunk, SRAMs on flop leaves      cts      -115.3     -1,875   -58.2   --         --     --
-16     dfse       SRAM trees drawn by the script   cts      -49.3      -269     +1.6    --         --     --
-17     dfse       beat registered per column,      cts      -90.4      -779     -28.1   --         --     --
+10     dfse       slot lookup beside each tile     place     +0.5       0        --      --         --      188,045 (50%)
+11     dfse_tile  scan stitched, clock tree        cts       -0.55      -0.55    +8.2    --         --      11,307 (72%)
+12     dfse_tile  global route on M2 to M5         groute    -57.3      -953     -2.1    0          --      11,384 (72%)
+13     dfse_tile  detailed route, fill, extracted  route     -51.4      -493     -1.3    0          0       11,331 (72%)
+14     dfse_tile  threshold-swap ECO, rejected     eco       -0.20      -0.20    -11.0   0          0 (4)   11,331 (72%)
+15     dfse       trunk, SRAMs on flop leaves      cts       -115.3     -1,875   -58.2   --         --      --
+16     dfse       SRAM trees drawn by the script   cts       -49.3      -269     +1.6    --         --      --
+17     dfse       beat registered per column,      cts       -90.4      -779     -28.1   --         --      --
                   trunk repeaters, tiles padded
-18     dfse       global route, repair left out    groute   -288.0     -91,445  -227.2  0          --     189,760 (51%)
-19     dfse       detailed route, fill, extracted  route    -263.2     -51,156  -195.5  0          0      189,760 (51%)
-20     dfse       copies load every cycle, taps    cts      -43.0      -573     +4.2    --         --     189,041 (50%)
+18     dfse       global route, repair left out    groute    -288.0     -91,445  -227.2  0          --      189,760 (51%)
+19     dfse       detailed route, fill, extracted  route     -263.2     -51,156  -195.5  0          0       189,760 (51%)
+20     dfse       copies load every cycle, taps    cts       -43.0      -573     +4.2    --         --      189,041 (50%)
                   fixed before the tree builder
-21     dfse       global route, repair left out    groute   -255.8     -35,924  -45.5   0          --     189,041 (50%)
-22     dfse       detailed route, fill, extracted  route    -184.7     -8,024   -72.6   0          0      189,041 (50%)
-23     dfse       global route with setup and      groute   -121.8     -7,180   -37.0   0          --     --
+21     dfse       global route, repair left out    groute    -255.8     -35,924  -45.5   0          --      189,041 (50%)
+22     dfse       detailed route, fill, extracted  route     -184.7     -8,024   -72.6   0          0       189,041 (50%)
+23     dfse       global route with setup and      groute    -121.8     -7,180   -37.0   0          --      --
                   hold repair (trial, 4 threads)
-24     dfse_tile  ECO round 1: swaps, slew and     eco      +6.2       0        -3.5    0          0      --
+24     dfse_tile  ECO round 1: swaps, slew and     eco       +6.2       0        -3.5    0          0       --
                   hold cells, touched nets routed
-25     dfse_tile  ECO round 2 on round 1's         eco      +9.4       0        +5.1    0          0      11,393 (72%)
+25     dfse_tile  ECO round 2 on round 1's         eco       +9.4       0        +5.1    0          0       11,393 (72%)
                   extraction
-26     dfse       port registers on trees of       cts      -38.4      -302     +4.0    --         --     --
+26     dfse       port registers on trees of       cts       -38.4      -302     +4.0    --         --      --
                   their own, tile views after ECO
-27     dfse       global route, setup repair       groute   -152.7     -2,221   -58.2   0          --     --
+27     dfse       global route, setup repair       groute    -152.7     -2,221   -58.2   0          --      --
                   without buffer removal
-28     dfse       detailed route, fill, extracted  route    -35.5      -362     -94.5   0          0      189,028 (50%)
-29     dfse       ECO round 1 on run 28            eco      +11.1 (5)  0        +5.0    --         63     --
-30     dfse       three taps per column (trial)    groute   -83.9      -1,036   -56.6   0          --     --
-31     dfse       SRAM clocks on the write         cts      +0.6       0        -3.3    --         --     189,308 (51%)
+28     dfse       detailed route, fill, extracted  route     -35.5      -362     -94.5   0          0       189,028 (50%)
+29     dfse       ECO round 1 on run 28            eco       +11.1 (5)  0        +5.0    --         63      --
+30     dfse       three taps per column (trial)    groute    -83.9      -1,036   -56.6   0          --      --
+31     dfse       SRAM clocks on the write         cts       +0.6       0        -3.3    --         --      189,308 (51%)
                   registers' tree, north port
                   registers under their pins
                   (trial)
-31     dfse       global route, setup repair       groute   -167.9     -4,101   -81.2   0          --     --
-32     dfse       run 30 routed: detailed route,   route    -54.9      -125     -63.3   0          0      189,056 (50%)
+31     dfse       global route, setup repair       groute    -167.9     -4,101   -81.2   0          --      --
+32     dfse       run 30 routed: detailed route,   route     -54.9      -125     -63.3   0          0       189,056 (50%)
                   fill, extracted
-33     dfse_tile  outline at 58% starting          cts      +1.1       0        +3.9    --         --     11,399 (66%)
+33     dfse_tile  outline at 58% starting          cts       +1.1       0        +3.9    --         --      11,399 (66%)
                   utilization, committed stages
-33     dfse_tile  global route, setup repair       groute   -13.8      -136     +4.6    0          --     11,424 (66%)
+33     dfse_tile  global route, setup repair       groute    -13.8      -136     +4.6    0          --      11,424 (66%)
                   without buffer removal
-33     dfse_tile  detailed route, extracted        route    -0.3       -0.3     -3.1    0          0      --
-33     dfse_tile  ECO stage, two rounds in one     eco      +11.2      0        +5.1    0          0      11,431 (66%)
+33     dfse_tile  detailed route, extracted        route     -0.3       -0.3     -3.1    0          0       --
+33     dfse_tile  ECO stage, two rounds in one     eco       +11.2      0        +5.1    0          0       11,431 (66%)
                   call
-34     dfse       trial: 811 x 507 um die, 20 um   cts      -60.8      -122     +3.2    --         --     --
+34     dfse       trial: 811 x 507 um die, 20 um   cts       -60.8      -122     +3.2    --         --      --
                   pin channels, clock nets at
                   double width, early tile views
-34     dfse       global route, setup repair       groute   -168.2     -3,987   -29.8   0          --     --
-35     dfse       trial: SRAM group trees, wires   cts      -110.3     -4,127   +1.9    --         --     --
+34     dfse       global route, setup repair       groute    -168.2     -3,987   -29.8   0          --      --
+35     dfse       trial: SRAM group trees, wires   cts       -110.3     -4,127   +1.9    --         --      --
                   under 120 um, slews 20% under
-35     dfse       global route before repair       groute   -329.6     -64,028  -68.2   0          --     --
+35     dfse       global route before repair       groute    -329.6     -64,028  -68.2   0          --      --
                   (stopped in the repair)
-36     dfse       trial: top clock gates (96,      cts (6)  -158.9     --       --      --         --     --
+36     dfse       trial: top clock gates (96,      cts (6)   -158.9     --       --      --         --      --
                   c6877ff) on run 35's script
-36     dfse       global route before repair       groute   -322.7     -32,076  -188.3  0          --     --
+36     dfse       global route before repair       groute    -322.7     -32,076  -188.3  0          --      --
                   (stopped in the repair)
-37     dfse_tile  ECO with the clock pin repair    eco      +11.4      0        +5.1    0          0      11,431 (66%)
+37     dfse_tile  ECO with the clock pin repair    eco       +11.4      0        +5.1    0          0       11,431 (66%)
                   from run 33's route
-38     dfse       trial: gate taps, on run 36's    cts (7)  -95.0      --       -113.3  --         --     --
+38     dfse       trial: gate taps, on run 36's    cts (7)   -95.0      --       -113.3  --         --      --
                   placement and views
-39     dfse       gate taps, from synthesis on     cts      -94.5      -2,332   +6.5    --         --     199,896 (49%)
+39     dfse       gate taps, from synthesis on     cts       -94.5      -2,332   +6.5    --         --      199,896 (49%)
                   bf2fa5d, run 33's tile views
-39     dfse       global route before repair       groute   -235.1     -23,224  -20.8   0          --     --
-40     dfse       SRAM pins on their groups'       cts      -122.7     -4,715   -5.9    --         --     --
+39     dfse       global route before repair       groute    -235.1     -23,224  -20.8   0          --      --
+40     dfse       SRAM pins on their groups'       cts       -122.7     -4,715   -5.9    --         --      --
                   roots, padded at the pins
-41     dfse       run 40 with the SRAM pins'       cts      -86.1      -2,279   -5.9    --         --     202,077 (49%)
+41     dfse       run 40 with the SRAM pins'       cts       -86.1      -2,279   -5.9    --         --      202,077 (49%)
                   buffers beside the macros
-41     dfse       global route before repair       groute   -193.5     -23,365  -17.7   0          --     --
-42     dfse       run 41 with the group key fixed  cts (8)  -92.6      --       -56.6   --         --     --
+41     dfse       global route before repair       groute    -193.5     -23,365  -17.7   0          --      --
+42     dfse       run 41 with the group key fixed  cts (8)   -92.6      --       -56.6   --         --      --
                   (every gate clocked)
-43     dfse       SRAM groups balanced at their    cts (9)  -261.9     --       -135.1  --         --     --
+43     dfse       SRAM groups balanced at their    cts (9)   -261.9     --       -135.1  --         --      --
                   roots, routing rule set first
-44     dfse       from synthesis by make, hold     cts      -70.6      -1,004   -27.7   --         --     --
+44     dfse       from synthesis by make, hold     cts       -70.6      -1,004   -27.7   --         --      --
                   repair up to 30% of instances
-45     dfse       global route repair on the       groute   -340.4     --       -25.5   0          --     --
+45     dfse       global route repair on the       groute    -340.4     --       -25.5   0          --      --
                   extracted wire load (10)
-44     dfse       global route, no repair          groute   -188.1     -27,436  -54.9   0          --     --
-44     dfse       detailed route, stopped in its   route    --         --       --      --         15,025 --
+44     dfse       global route, no repair          groute    -188.1     -27,436  -54.9   0          --      --
+44     dfse       detailed route, stopped in its   route     --         --       --      --         15,025  --
                   second pass
-46     dfse       routing rule only on the clock   cts      -70.7      -1,002   -27.7   --         --     --
+46     dfse       routing rule only on the clock   cts       -70.7      -1,002   -27.7   --         --      --
                   script's nets over 20 um
-46     dfse       global route, no repair          groute   -311.8     -32,955  -55.6   0          --     --
-47     dfse       SRAM clocks 60 ps ahead (trial   cts      -70.7      -850     +0.2    --         --     --
+46     dfse       global route, no repair          groute    -311.8     -32,955  -55.6   0          --      --
+47     dfse       SRAM clocks 60 ps ahead (trial   cts       -70.7      -850     +0.2    --         --      --
                   on run 44's placement)
-47     dfse       global route, no repair          groute   -195.8     -29,456  -41.8   --         --     --
-48     dfse       run 47's clock tree by make      cts      -70.7      -844     +0.2    --         --     202,253 (50%)
-48     dfse       global route, no repair          groute   -211.1     -30,430  -39.0   0          --     --
-49     dfse       resistance-aware layer           groute   -34.5      -1,192   -23.7   0          --     --
+47     dfse       global route, no repair          groute    -195.8     -29,456  -41.8   --         --      --
+48     dfse       run 47's clock tree by make      cts       -70.7      -844     +0.2    --         --      202,253 (50%)
+48     dfse       global route, no repair          groute    -211.1     -30,430  -39.0   0          --      --
+49     dfse       resistance-aware layer           groute    -34.5      -1,192   -23.7   0          --      --
                   assignment, on run 48's tree
-50     dfse       ECO swaps and repair on run      eco (11) -25.6      -50      +3.4    --         --     --
+50     dfse       ECO swaps and repair on run      eco (11)  -25.6      -50      +3.4    --         --      --
                   49's global route parasitics
-49     dfse       detailed route, stopped in its   route    --         --       --      --         3,818  --
+49     dfse       detailed route, stopped in its   route     --         --       --      --         3,818   --
                   third pass (machine shut down)
-51     dfse_tile  rebuilt from an empty folder     eco      +11.4      0        +5.1    --         0      11,431 (66%)
-52     dfse       early tile views (withdrawn)     groute   --         --       --      --         --     --
-53     dfse       from synthesis by make on run    cts      -70.7      -853     +0.2    --         --     202,253 (50%)
+51     dfse_tile  rebuilt from an empty folder     eco       +11.4      0        +5.1    --         0       11,431 (66%)
+52     dfse       early tile views (withdrawn)     groute    --         --       --      --         --      --
+53     dfse       from synthesis by make on run    cts       -70.7      -853     +0.2    --         --      202,253 (50%)
                   51's views
-53     dfse       global route, no repair          groute   -34.3      -1,153   -23.0   0          --     --
-54     dfse_tile  rebuilt again, slower machine,   eco      +10.3      0        +5.0    --         0      11,429 (66%)
+53     dfse       global route, no repair          groute    -34.3      -1,153   -23.0   0          --      --
+54     dfse_tile  rebuilt again, slower machine,   eco       +10.3      0        +5.0    --         0       11,429 (66%)
                   detailed routing differs
-54     dfse       from synthesis at 14 threads     cts      -60.9      -1,456   -7.9    --         --     202,254 (50%)
+54     dfse       from synthesis at 14 threads     cts       -60.9      -1,456   -7.9    --         --      202,254 (50%)
                   on run 54's tile views
-54     dfse       global route, no repair          groute   -24.2      -922     -24.5   0          --     --
-54     dfse       detailed route, stopped after    route    --         --       --      --         18,977 --
+54     dfse       global route, no repair          groute    -24.2      -922     -24.5   0          --      --
+54     dfse       detailed route, stopped after    route     --         --       --      --         18,977  --
                   its first pass
-55     dfse       run 54's global routes routed    route    --         --       --      --         1,031  --
+55     dfse       run 54's global routes routed    route     --         --       --      --         1,031   --
                   again, stopped after eleven
                   passes (clock nets' rule)
-56     dfse       clock nets at double spacing     cts      -87.6      -2,430   -3.9    --         --     202,398 (50%)
+56     dfse       clock nets at double spacing     cts       -87.6      -2,430   -3.9    --         --      202,398 (50%)
                   and default width
-56     dfse       global route, no repair          groute   -55.8      -4,782   -34.6   0          --     --
-56     dfse       detailed route, stopped at 60%   route    --         --       --      --         (12)   --
+56     dfse       global route, no repair          groute    -55.8      -4,782   -34.6   0          --      --
+56     dfse       detailed route, stopped at 60%   route     --         --       --      --         (12)    --
                   of its first pass
-57     dfse       run 56's global routes routed    route    --         --       --      --         0      --
+57     dfse       run 56's global routes routed    route     --         --       --      --         0       --
                   to the end (seven passes)
-57     dfse       ECO round 1 on the extraction    eco      -60.2      -2,184   -65.1   --         --     --
+57     dfse       ECO round 1 on the extraction    eco       -60.2      -2,184   -65.1   --         --      --
                   (before repair)
-57     dfse       ECO round 1 after swaps and      eco      +2.6       0        +5.0    --         (13)   --
+57     dfse       ECO round 1 after swaps and      eco       +2.6       0        +5.0    --         (13)    --
                   repair, its routing stopped
-57     dfse       flat timing at SS before the     flat     -85.9      -2,544   --      --         --     --
+57     dfse       flat timing at SS before the     flat      -85.9      -2,544   --      --         --      --
                   ECO (loops +22.2 ps at worst)
-=====  =========  ===============================  =======  =========  =======  ======  =========  =====  =============
+=====  =========  ===============================  ========  =========  =======  ======  =========  ======  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
 (``dfse_place.rst``). The overflow is that of its first routability round.
@@ -239,6 +239,9 @@ workload_two_slots     e1e8fbb  full-rate throughput 47.2, then 56.5 symbols per
 mutants                b7d8766  tile 27 of 30 and 17 of 20, top 29 of 30 and 19 of 20
 review_cases           b7d8766  four review cases, each test passing on 1762b98 and failing
                                 on a faulty copy of the RTL file it targets
+core_reset_pulse       dcb07e0  a one-edge pulse on rst_n and a status request held across
+                                presetn, each test failing on 7c856ca and passing after the
+                                reset repair
 =====================  =======  ==========================================================
 
 Records: the tile's outline (``dfse_tile_outline.rst``), its placement

@@ -96,7 +96,7 @@ are estimates.
 | Hold, top | met at FF | routed (run 57, afe9ee0): -65.1 ps on its extraction before the ECO, +5.0 ps on the ECO round's estimate, not yet routed; before it: -34.6 ps on run 56's first global routes (ee250ca), -24.5 ps on run 54's; +0.2 ps after 11,981 hold buffers at the clock tree stage with the SRAM clocks 60 ps ahead (run 48), -23.7 ps on first global routes (run 49), +3.4 ps after the ECO stage's repair tried on their parasitics (run 50, 243 buffers); last routed top -94.5 ps (run 28) | runs 56, 54, 48, 49, 50, run 28 |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +17.3 to +109.5 ps, on the routed top of run 28 (earlier tile); the run fails on the top's setup and hold | own flat timing on run 28, script of 55c0343 |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
-| Latency, sample in to decision out | <= 640 cycles | 617 | bench latency, bf2fa5d |
+| Latency, sample in to decision out | <= 640 cycles | 617 at the lane rate with one idle cycle after every four or five valid beats; 685 with 850 valid beats in every 1,024 cycles, outside the bound's conditions (specification, Latency) | bench latency (617), and the same run with `+burst_valid=850 +burst_period=1024 +beats=12288` (685), on the RTL with the reset repair |
 | SLVT share | <= 28% of cells | tile 25.35% (23,904 of 94,301 cells); top 3.49% (run 28) | own level figures, tile of run 54, top of run 28 |
 | Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,200 flops behind 96 gates in its synthesized netlist at c6877ff, 16 gates on the copies of the beat since bf2fa5d | own level figures, tile of run 54; top synthesis |
 | Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.6 to 415.8 ps, skew 109.2 ps, port registers within 38.7 ps of their mean; top: port register clock pins 1,017.8 to 1,063.0 ps, mean 1,040.8 ps, on the clock tree stage's estimate (run 46); run 28 up to 150.6 ps from the mean | own level figures and sign-off clocks check on run 54; run 46 clock script; sign-off clocks check on run 28 |
