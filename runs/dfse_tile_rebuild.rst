@@ -160,3 +160,63 @@ VDD and 0.39% on VSS, 34.65 mW. On the same database the own scan shift passes
 (4 chains, 6,686 scan flops, 1,736 shift cycles) and the level figures pass
 (SLVT 25.35%, 58.0% at start, 66.2% placed, 5,820 of 6,686 flops behind a
 gate, insertion 306.6 to 415.8 ps at SS).
+
+Run 58: the tile again from an empty folder, and its sign-off at a9a4382
+------------------------------------------------------------------------
+
+The build folder was lost once more, and the tile was built from synthesis
+with ``make THREADS=12 tile-views tile-gds`` on the tile scripts of run 51,
+which no later commit has changed. This machine is of the kind of runs 33 to
+53, and the build took 66 minutes:
+
+=================  =========  ========  =======  =========  ========  =========
+Stage              Time       Memory    WNS, ps  TNS, ps    Hold, ps  Area, um2
+=================  =========  ========  =======  =========  ========  =========
+synthesis          101 s      1.6 GB    --       --         --        10,001
+global placement   497 s      1.4 GB    --       --         --        --
+placement          51 s       1.0 GB    +8.5     0          --        10,833
+clock tree         346 s      2.5 GB    +1.1     0          +3.9      11,399
+global route       763 s      3.7 GB    -13.8    -136       +4.6      11,424
+detailed route     781 s      12.1 GB   --       --         --        --
+ECO                986 s      12.3 GB   +11.4    0          +5.1      11,431
+final              122 s      3.3 GB    +11.4    0          +5.1      11,431
+=================  =========  ========  =======  =========  ========  =========
+
+Detailed routing repeated run 51's passes (16,594, 1,999, 1,325, 15, 3, 3 and
+0 violations, 896,328 vias), and the ECO stage repeated run 37's: 8 threshold
+swaps, the clock pin of ``g_engine[1].u_engine.branch_metric[5]_reg`` moved to
+a leaf at 78.8 ps, 165 nets routed again, and a second round that changed
+nothing. The database is therefore run 37's once more, at 94,327 cells and
+25.3% SLVT, on a faster machine at another thread count.
+
+The sign-off run with --record at a9a4382 (``dfse_tile_signoff.log``, 27
+minutes on six cores beside the top's global route) ends in SIGNOFF PASS with
+28 checks passed and six not applicable. Its bench and mutants ran on that
+commit's bench, which adds ``reset_pulse`` and the third stream of
+``apb_reset``, through the top's RTL with the reset repair:
+
+====================  =====================================================
+Check                 Worst figure
+====================  =====================================================
+slack                 setup +11.4 ps at SS, hold +5.1 ps at FF
+clocks                clock pin slew 35.4 ps at TT (limit 60 ps), port
+                      registers within 39.3 ps of their mean at SS
+ir                    0.333% on VDD, 0.393% on VSS (share 1.0%)
+power                 34.71 mW
+drc, lvs, routing     pass
+====================  =====================================================
+
+The own checks on the same database, as ``make signoff`` runs them:
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+``scan_shift.py``                PASS, 4 chains, 6,686 scan flops, 1,736 shift
+                                 cycles
+``four_state.py``, RTL           PASS, 1,565 read requests, 196 decision words,
+                                 no unknown
+``four_state.py``, ``final.v``   PASS, same counts
+``level_report.tcl``             PASS, SLVT 25.35%, 58.0% at start, 66.3%
+                                 placed, 5,820 of 6,686 flops behind a gate,
+                                 insertion 306.8 to 417.9 ps at SS
+===============================  ==============================================

@@ -16,15 +16,15 @@ dfse,timed_endpoints,42046
 dfse,wire_length_um,1.89894e+06
 dfse_tile,bench_latency_cycles,617
 dfse_tile,bench_symbols_per_cycle,56.521
-dfse_tile,cell_area_um2,11373.7
+dfse_tile,cell_area_um2,11375.3
 dfse_tile,core_area_um2,17253.4
 dfse_tile,die_area_um2,17859.9
 dfse_tile,excepted_endpoints,0
 dfse_tile,exceptions,4
-dfse_tile,hold_slack_ns,0.005006
+dfse_tile,hold_slack_ns,0.005131
 dfse_tile,period_ns,1
-dfse_tile,power_mw,34.6511
-dfse_tile,setup_slack_ns,0.010301
+dfse_tile,power_mw,34.7114
+dfse_tile,setup_slack_ns,0.011397
 dfse_tile,synth_cells,85446
 dfse_tile,timed_endpoints,27026
-dfse_tile,wire_length_um,418381
+dfse_tile,wire_length_um,418441
