@@ -476,14 +476,19 @@ specification and the test or run that covers it. Bench runs are named by their
      - Same review. The estimate that balances the trees does not see the
        double spacing, so routed trees come earlier than estimated, unevenly.
      - medium
-     - None yet.
+     - The trees are measured and padded with clock wires at M6's
+       resistance, the builder still spacing its buffers for M5 (ecd445a).
      - Run 56: on global routes the trees come 50 to 120 ps before the
        estimate, taps' trees 1,122.0 to 1,128.8 ps, SRAM groups 1,045.0 to
        1,090.1 ps, column 3's SRAM pins 956.2 to 1,023.9 ps. Run 57, routed
        and extracted: 120 to 250 ps before the estimate, tree means 920.9 to
        1,040.3 ps, SRAM pins 30 to 90 ps ahead of their registers; the nets
-       lie mostly on M6 and M7 while the estimate uses M5's resistance
-       (open).
+       lie mostly on M6 and M7 while the estimate uses M5's resistance.
+       Run 58, with the change: on global routes the taps', north, channel,
+       port and gate trees' means lie at 1,062.4 to 1,095.4 ps and each
+       column's SRAM pins with their write registers at 1,071.8 to
+       1,088.3 ps, a spread of 33 ps; open until measured on an
+       extraction.
    * - N3
      - Same review. The padding makes up for the slower nets with delay, so
        the insertion rises and the derate costs more.
@@ -502,8 +507,10 @@ specification and the test or run that covers it. Bench runs are named by their
    * - L1
      - If the input's idle cycles bunch (up to 850 valid beats in a row),
        blocks k and k+64 arrive 512 cycles apart at E = 8 and the latency
-       reaches about 659 cycles.
+       rises past the bound.
      - note
      - No fix. The specification states the 640-cycle bound for idle cycles
        spread at the lane rate.
-     - Bench run ``latency`` uses that spread pattern.
+     - Bench run ``latency`` uses that spread pattern (617 cycles); with
+       ``+burst_valid=850 +burst_period=1024 +beats=12288`` it reaches 685
+       cycles.
