@@ -142,6 +142,18 @@ Run    Level      Change                           Stage     WNS, ps    TNS, ps 
                   repair, its routing stopped
 57     dfse       flat timing at SS before the     flat      -85.9      -2,544   --      --         --      --
                   ECO (loops +22.2 ps at worst)
+58     dfse_tile  rebuilt from an empty folder at  eco       +11.4      0        +5.1    --         0       11,431 (66%)
+                  12 threads, repeats run 37
+58     dfse       from synthesis, reset repair     cts       -154.7     -4,422   -20.0   --         --      202,360 (50%)
+                  and trees padded at M6
+58     dfse       global route, no repair          groute    -82.4      -759     -36.5   0          --      --
+58     dfse       routed (seven passes)            route     --         --       --      --         0       --
+58     dfse       ECO round 1 on the extraction    eco       -25.1      -202     -54.8   --         --      --
+                  (before repair)
+58     dfse       ECO round 1 after swaps and      eco       +4.0       0        +5.0    --         (14)    --
+                  repair
+58     dfse       flat timing at SS before the     flat      -37.7      -433     --      --         --      --
+                  ECO (loops +25.4 ps at worst)
 =====  =========  ===============================  ========  =========  =======  ======  =========  ======  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -178,6 +190,10 @@ at 80% of its second when it was stopped; the round's placed database is kept
 as its checkpoint. The flat row is ``scripts/flat_timing.tcl`` at SS on the
 routed netlist and the round's extraction (``dfse_route.rst``, thirteenth
 pass).
+(14) On the repair's estimate of the changed nets. The round's routing ended
+with no violation in five passes; the second round's extraction read -14.3 ps
+and -29.4 ps, and its repair had not ended when the session ended
+(``dfse_route.rst``, fourteenth pass).
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
@@ -219,6 +235,9 @@ Run 57 is run 56's routing and ECO at afe9ee0, at fourteen threads
 (``dfse_route.rst``, thirteenth pass); its repair figures are the ECO
 session's estimate of the changed nets, and its ECO routing was stopped at
 883 violations at 80% of its second pass.
+Run 58 is the tile from an empty folder at twelve threads and the top from
+synthesis at a9a4382, at ten threads to global route and fourteen after it
+(``dfse_tile_rebuild.rst``; ``dfse_route.rst``, fourteenth pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the
