@@ -189,7 +189,7 @@ $(TOP)/route.odb: $(TOP)/global_route.odb FORCE
 # The top's ECO keeps its first round under the stage's hash, so that a run that ends in the
 # second round starts again there (flow/dfse/eco.tcl).
 $(TOP)/eco.odb: $(TOP)/route.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/extract.tcl flow/common/eco.tcl flow/dfse/eco.tcl,env SDC=$(TOP_SDC) ECO_KEY=$$hash $(OPENROAD) flow/dfse/eco.tcl,$(call layout_settings,dfse))
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/extract.tcl flow/common/eco.tcl flow/dfse/eco.tcl flow/dfse/eco_step.tcl,env SDC=$(TOP_SDC) ECO_KEY=$$hash $(OPENROAD) flow/dfse/eco.tcl,$(call layout_settings,dfse))
 
 $(TOP)/final.odb: $(TOP)/eco.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/final.tcl,env SDC=$(TOP_SDC) SOURCE=eco $(OPENROAD) flow/common/final.tcl,$(call layout_settings,dfse))

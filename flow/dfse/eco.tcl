@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 
-# The top's ECO stage: the two rounds of flow/common/eco.tcl, with checkpoints kept under the
+# The top's ECO stage: the two rounds of flow/common/eco.tcl, each step run through
+# flow/dfse/eco_step.tcl (which keeps new names free), with checkpoints kept under the
 # stage's input hash (ECO_KEY, given by the Makefile). On this machine a round of the top takes
 # hours, and a session can end in the middle of one; the stage then starts again from its last
 # checkpoint when its inputs are unchanged, and from the routed database otherwise.
@@ -60,7 +61,7 @@ foreach round {1 2} source {route eco} {
         exec env SOURCE=$source SPEF=$out/eco.spef {*}$openroad flow/common/extract.tcl > $out/extract.log 2>@ stderr
         foreach step {swaps repair} {
             puts "eco: round $round, step $step on $source.odb"
-            exec env ECO_STEP=$step ECO_SOURCE=$source {*}$openroad flow/common/eco.tcl >@ stdout 2>@ stderr
+            exec env ECO_STEP=$step ECO_SOURCE=$source {*}$openroad flow/dfse/eco_step.tcl >@ stdout 2>@ stderr
         }
         keep round${round}_placed $placed
     }
@@ -77,7 +78,7 @@ foreach round {1 2} source {route eco} {
     for {set attempt 1} {1} {incr attempt} {
         puts "eco: round $round, step route, attempt $attempt"
         set failed [catch {exec env ECO_STEP=route ECO_ROUTING=$routing ECO_CLEARED=$cleared {*}$openroad \
-            flow/common/eco.tcl 2>@ stderr | tee $out/eco_route$round.log >@ stdout} message]
+            flow/dfse/eco_step.tcl 2>@ stderr | tee $out/eco_route$round.log >@ stdout} message]
         if {!$failed} {
             break
         }
