@@ -192,7 +192,7 @@ $(TOP)/eco.odb: $(TOP)/route.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/extract.tcl flow/common/eco.tcl flow/dfse/eco.tcl flow/dfse/eco_step.tcl,env SDC=$(TOP_SDC) ECO_KEY=$$hash $(OPENROAD) flow/dfse/eco.tcl,$(call layout_settings,dfse))
 
 $(TOP)/final.odb: $(TOP)/eco.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/final.tcl,env SDC=$(TOP_SDC) SOURCE=eco $(OPENROAD) flow/common/final.tcl,$(call layout_settings,dfse))
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/final.tcl flow/dfse/final.tcl,env SDC=$(TOP_SDC) SOURCE=eco $(OPENROAD) flow/dfse/final.tcl,$(call layout_settings,dfse))
 
 $(TOP)/final.gds: $(TOP)/final.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) flow/common/gds.tcl flow/common/gds.py,$(OPENROAD) flow/common/gds.tcl,,$(TOP)/gds.log)
