@@ -154,6 +154,13 @@ Run    Level      Change                           Stage     WNS, ps    TNS, ps 
                   repair
 58     dfse       flat timing at SS before the     flat      -37.7      -433     --      --         --      --
                   ECO (loops +25.4 ps at worst)
+59     dfse       run 58's ECO, second round on    eco       -14.3      -28      -29.4   --         --      --
+                  its extraction (before repair)
+59     dfse       second round after swaps and     eco       +10.4      0        +5.0    --         (15)    --
+                  repair
+59     dfse       final, extracted                 final     -136.1     -609     -31.3   --         0       --
+59     dfse       flat timing at SS and FF         flat      -136.1     -637     -31.3   --         --      --
+                  (loops +25.4 ps at worst)
 =====  =========  ===============================  ========  =========  =======  ======  =========  ======  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -194,6 +201,8 @@ pass).
 with no violation in five passes; the second round's extraction read -14.3 ps
 and -29.4 ps, and its repair had not ended when the session ended
 (``dfse_route.rst``, fourteenth pass).
+(15) On the repair's estimate of the changed nets; its routing ended with no
+violation in five passes (``dfse_route.rst``, fifteenth pass).
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
@@ -238,6 +247,10 @@ session's estimate of the changed nets, and its ECO routing was stopped at
 Run 58 is the tile from an empty folder at twelve threads and the top from
 synthesis at a9a4382, at ten threads to global route and fourteen after it
 (``dfse_tile_rebuild.rst``; ``dfse_route.rst``, fourteenth pass).
+Run 59 is run 58's top from its routed database, by make at fourteen threads:
+the ECO stage at 70be9b8, its first round restored from run 58's checkpoint,
+and the final stage, views and GDS at da77885 at twelve
+(``dfse_route.rst``, fifteenth pass).
 Runs 26 to 29 are at 1943699 (``dfse_route.rst``), run 30 at d612a20 on run 26's
 placed top (``dfse_cts_spread.rst``), run 31 at e3223f5 from global placement
 (``dfse_route.rst``, fourth pass), run 32 from run 30's global route with the
