@@ -368,6 +368,31 @@ The top's own checks did not run on this build, because no top was routed on
 the new outline. The top's synthesized netlist with its clock gates has 7,200
 flops on its three chains (3,440, 3,440 and 320 at the stitch stage of run 36).
 
+The top's final database (run 59)
+---------------------------------
+
+On run 59's final top (da77885, ``dfse_route.rst``, fifteenth pass), with the
+tile of run 58, each command as ``make signoff`` runs it:
+
+======================  ==============================================  ===============================
+Check                   Result                                          Time, peak
+======================  ==============================================  ===============================
+check_lef dfse          PASS, 8 checks on ``views/dfse.lef``            1 s
+check_models SS, FF     PASS at both corners                            104 s and 108 s
+level_report dfse       PASS: SLVT 2.62%, 6,620 of 7,202 flops behind   152 s, 10.3 GB
+                        a gate, ``clk`` 767.3 to 1,086.8 ps at SS
+four_state dfse         PASS on ``final.v`` with the tile's: 184        709 s, 9.9 GB
+(netlists)              decision beats, 40 register reads, 0 unknown
+scan_shift dfse         PASS: 35 chains, 60,690 scan flops, every       4,191 s, 9.9 GB
+                        chain shifts
+flat_timing SS          FAIL: setup WNS -136.1 ps, TNS -636.9 ps; 64    406 s, 17.7 GB
+                        engine loops, worst +25.4 ps
+flat_timing FF          FAIL: hold WNS -31.3 ps, TNS -319.4 ps          358 s, 17.5 GB
+======================  ==============================================  ===============================
+
+The flat timing read a copy of ``views/dfse_func.sdc`` made from the same
+database (``runs/dfse_flat_loops_run59.txt``, ``runs/dfse_flat_timing_run59.txt``).
+
 Hand-off views on a trial top
 -----------------------------
 
@@ -488,15 +513,6 @@ the chain at all.
 Not run
 -------
 
-Nothing was timed flat with the top's parasitics, since the top was not routed.
-The engine loop slacks above come from a top without a clock tree and without
-parasitics and say nothing final about the routed design. The FF trial with the
-routed tile was not run, because hold against a top without a clock tree has
-no meaning. The level figures were not run on the top, and the top's scan shift
-ran only on the trial chains above, because the top was not placed or stitched
-in this build.
-
-The top's views and both checks have not run on a routed top. The trial's
-SPEF is the placement estimate, not an extraction, and its M9 straps are those
-of the grid before 79cf049. The TT model is written but no check compares it.
-No router has read the top's abstract.
+The top's TT model is written but no check compares it. The own checks above
+ran on run 59's final top, whose sign-off run was stopped during drc, so no
+top database has both a sign-off verdict and these results yet.

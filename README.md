@@ -23,21 +23,22 @@ differently (+10.3 ps).
 
 The top, and so the design, is **not signed off**. Its floorplan follows the
 tile (811.40 x 507.06 um, 20 um bank pin channels), its grid was designed from
-the current it carries, and its own registers sit behind clock gates. Run 57
-routed it on this outline for the first time, to no router violation, but its
-ECO stage did not end in that session, and the build folder was lost before
-the next. Run 58 builds it again from synthesis on the tile of run 58, with
-the RTL's reset repair (dcb07e0) and with the clock script's trees measured at
-M6's wire resistance (ecd445a). Its global routes read -82.4 ps setup and
--36.5 ps hold with no overflow, and its clock trees' means lie within 33 ps of
-each other there (run 56: 84 ps). It routed to no violation in seven passes
-(4,728 s). The ECO stage's first extraction read -25.1 ps setup and -54.8 ps
-hold (run 57: -60.2 and -65.1 ps), its first round was repaired and routed to
-no violation, and its second round, on -14.3 ps and -29.4 ps, was under way
-when the session ended. The top therefore has no final database, views,
-picture of the routed top or sign-off run yet (runs/dfse_route.rst,
-fourteenth pass). The last top with a sign-off record is run 28, on an earlier
-tile (runs/dfse_signoff.log).
+the current it carries, and its own registers sit behind clock gates. Run 58
+built it from synthesis on the tile of run 58, with the RTL's reset repair
+(dcb07e0) and the clock trees measured at M6's wire resistance (ecd445a), and
+routed it to no violation. Run 59 ended its ECO stage (70be9b8) and gave the
+first final top on this outline (da77885), pictured below: both ECO rounds
+routed clean, but the final extraction reads -136.1 ps setup and -31.3 ps
+hold, against +10.4 ps and +5.0 ps on the second round's estimate, because the
+clock nets that the ECO changes route far worse than it estimates
+(runs/dfse_route.rst, fifteenth pass). The sign-off run on that top was
+stopped during its drc check at the end of the session; the checks that
+reported before the stop pass, except slack (open) and the pending row of
+`dfse:electrical`, which nothing fails under any more and which is removed. Its views pass the own
+view checks, and its scan shift, four-state run on the netlists and level
+figures pass; the flat timing fails at SS and FF with every engine loop met.
+
+![dfse routed, run 59: eight tiles in four columns over the bank rows, 811 x 507 um](runs/dfse_route.png)
 
 The RTL is frozen at commit 48fa2d0. Four changes followed, each with its
 reason (specification, RTL freeze): d265233 from the top's global route,
@@ -59,29 +60,32 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 58 (a9a4382), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | run 58 (a9a4382): -82.4 ps on the first global routes; routed and extracted -25.1 ps before the ECO, +4.0 ps on the first round's estimate, -14.3 ps on the second round's extraction and +10.4 ps after its swaps; the ECO stage has not ended; flat timing -37.7 ps at SS before the ECO; last top with a sign-off run -35.5 ps (run 28, earlier tile) | run 58 (runs/dfse_route.rst, fourteenth pass), run 28 (1943699) |
-| Hold, top | met at FF | run 58 (a9a4382): -36.5 ps on the first global routes; -54.8 ps on the extraction before the ECO, +5.0 ps on the first round's estimate, -29.4 ps on the second round's extraction; the ECO stage has not ended; last top with a sign-off run -94.5 ps (run 28) | run 58, run 28 |
-| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +25.4 ps at worst, on run 58's routed top before its ECO; the run fails on the top's setup (-37.7 ps) | own flat timing at SS, runs/dfse_flat_loops_run58.txt |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | -136.1 ps on the final top (9 of 20,954 endpoints, the drain's block gate enable); the ECO's second round had read +10.4 ps on its estimate; -82.4 ps on run 58's global routes | sign-off slack check on run 59 (da77885, run stopped during drc); runs/dfse_route.rst, fourteenth and fifteenth passes |
+| Hold, top | met at FF | -31.3 ps at FF and -21.2 ps at TT on the final top (9 of 20,481 endpoints at FF, behind a split clock leaf); -2.9 ps at SS in shift from `presetn` | sign-off slack check on run 59 (da77885) |
+| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +25.4 ps at worst, on run 59's final top; the run fails on the top's setup (-136.1 ps) and at FF on hold (-31.3 ps) | own flat timing at SS and FF, runs/dfse_flat_loops_run59.txt, runs/dfse_flat_timing_run59.txt |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 at the lane rate with one idle cycle after every four or five valid beats; 685 with 850 valid beats in every 1,024 cycles, outside the bound's conditions (specification, Latency) | bench latency (617), and the same run with `+burst_valid=850 +burst_period=1024 +beats=12288` (685), on the RTL with the reset repair |
-| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 3.49% (run 28) | own level figures, tile of run 58, top of run 28 |
-| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,200 flops behind 96 gates in its synthesized netlist at c6877ff, 16 gates on the copies of the beat since bf2fa5d | own level figures, tile of run 58; top synthesis |
-| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top: trees padded to 1,068.0 to 1,090.5 ps on the clock tree stage's estimate, their means at 1,062.4 to 1,095.4 ps on the global routes (run 58), not yet on an extraction; run 28 up to 150.6 ps from the mean | own level figures and sign-off clocks check on run 58; run 58 clock script and global route report; sign-off clocks check on run 28 |
+| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 2.62% (1,558 of 59,403 cells, run 59) | own level figures on the final databases of runs 58 and 59 |
+| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,202 flops behind a gate (91.9%) | own level figures on the final databases of runs 58 and 59 |
+| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top: trees padded to 1,068.0 to 1,090.5 ps on the clock tree stage's estimate (run 58); `clk` 767.3 to 1,086.8 ps over all registers of the final top, four tile clock pins at 114 to 161 ps of slew at SS (run 59); port registers up to 150.6 ps from the mean on run 28, not yet measured on run 59 | own level figures on runs 58 and 59; run 58 clock script; runs/dfse_route.rst, fifteenth pass; sign-off clocks check on run 28 |
 | Tile outline | about 2:1, 58% at start, 17,500 to 18,200 um2 | 187.92 x 95.04 um die (17,860 um2, 1.98:1), 58.0% at start, 66.3% after the ECO | floorplan stage of run 33, level figures on run 58 |
 | Top outline | at most 445,000 um2, about 1.5:1, channels <= 10 um | 811.40 x 507.06 um (411,430 um2, 1.6:1, the reason in the specification), 9.9 um channels between tiles | floorplan stage of runs 34 to 36 |
-| Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37) | route and ECO stages |
+| Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37); top routed on M2-M7 with 0 violations, ECO rounds included (run 59) | route and ECO stages |
 | Pins | samples and decisions north in bit order, the rest west | floorplan check passes on the tile of run 33 | CI floorplan check |
 | Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.33% on VDD and 0.39% on VSS; top 3.05% on VDD (run 28, earlier grid); the new top grid reads 0.65% in OpenROAD's analysis on the current floorplan, not yet in the sign-off | tile sign-off run on run 58; runs/dfse_signoff.log; runs/dfse_grid.rst (79cf049) |
-| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 3 chains of its own (3,440, 3,440 and 320 flops, all 7,200 with the clock gates) and the 32 tile chains | own scan shift on run 58; stitch stage of run 36 |
+| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 35 chains, 60,690 scan flops, every chain shifts in the final netlists | own scan shift on runs 58 and 59 |
 | Planned size | about 790,000 placed cells, corrected from 240,000 (specification, Size and area) | tile 94,327 placed cells, eight tiles and about 55,000 of the top's own | run 58 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 58, a9a4382); top: last whole run on run 28, SIGNOFF FAIL with ir, slack, clocks and electrical open | runs/dfse_tile_signoff.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 58, a9a4382); top: no verdict on run 59, whose run was stopped during drc (slack open, electrical passing with its pending row now removed, every other check that reported passing); last whole top run on run 28, SIGNOFF FAIL | runs/dfse_tile_signoff.log, runs/dfse_signoff_run59.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
 
 ## Status
 
 Figures here come from the commits and runs named. The tile's sign-off build
 is run 58, made by make from an empty folder, and its sign-off run is at
 a9a4382. The top of run 58 is built by make at a9a4382, whose top scripts
-are those of ecd445a, on that tile. CI passed at 7c856ca (1,451 s).
+are those of ecd445a, on that tile, to its routed database; run 59 is its ECO
+stage at 70be9b8 and its final stage, views and GDS at da77885, with the own
+checks and a sign-off run (stopped during drc) on that database. CI passed at
+f3be211 (1,064 s).
 
 Closed:
 - Specification, interface, integration notes and design review (doc/), with
@@ -115,28 +119,32 @@ Closed:
   the checks of the top's hand-off views. Each was seen to fail on a bad input
   (runs/own_checks.rst). The flat timing reads the top's constraints as its
   views resolve them, so that its port budgets match the top's sign-off.
+- The top's final database, views, GDS and picture (run 59), its views
+  checked by check_lef and check_models at SS and FF, and its scan shift,
+  four-state run on the final netlists and level figures passing.
 
 Open (signoff/pending lists the sign-off items with their figures):
-- The top's sign-off. Run 58's ECO stage had its first round routed and
-  its second under way when the session ended. The stage keeps a checkpoint
-  after the first round's routing under its input hash, so `make THREADS=14
-  top-eco` goes on from there while build/ holds it, and the final stage,
-  views, picture, own checks and the top's sign-off follow.
-- The top's setup and hold after its ECO stage (`dfse:slack`), clock pin
-  slew and electrical repair (`dfse:electrical`, `dfse:clocks`), and its
+- The top's sign-off. Run 59's final top misses setup by 136.1 ps and hold by
+  31.3 ps (`dfse:slack`), and its sign-off run was stopped during drc, so
+  drc, lvs, routing, ir, clocks and the rest had not reported. The ECO's
+  rounds do not converge on the top: the clock nets they change (split leaf
+  copies, the tile clock nets rerouted on M3) route much worse than the
+  repair's estimate (runs/dfse_route.rst, fifteenth pass).
+- The top's clock pin slew and port register skew (`dfse:clocks`), and its
   static drop on the sign-off's ir check (`dfse:ir`), each with the last
   figures on its pending row.
 - The top's clock structure (`top_clock_tree`): about 1,080 ps of insertion at
   SS, set by the SRAM groups and the deepest gate tap, not cut to what the
   tiles force, so hold takes about 12,000 buffers at the clock tree stage.
   Review findings B1 and B3 to B5 on the group balancing are open.
-- Flat timing, the top's scan shift, four-state run on its netlist and level
-  figures, and the checks of its views, on a final top.
+- Flat timing (`flat_timing`): setup -136.1 ps at SS and hold -31.3 ps at FF
+  on run 59, every engine loop met.
 - Release 1.0 (one `make signoff` from a clean checkout, runs/release_1_0.rst)
   is not made. From an empty build folder the tile takes about 70 minutes on
   twelve threads and the top, to its routed database, about 3 hours on
-  fourteen, before its ECO stage, views and the two sign-off runs.
-
+  fourteen, then about 2 hours of ECO; the top's sign-off run needs more than
+  an hour, most of it drc, and needs the machine's memory to itself (a run
+  beside the scan shift was killed at 41 GB).
 ## Use
 
 The test command is
