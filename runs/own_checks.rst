@@ -514,5 +514,5 @@ Not run
 -------
 
 The top's TT model is written but no check compares it. The own checks above
-ran on run 59's final top, whose sign-off run was stopped during drc, so no
-top database has both a sign-off verdict and these results yet.
+ran on run 59's final top, whose sign-off run ends in SIGNOFF FAIL
+(``dfse_signoff_run59.log``).

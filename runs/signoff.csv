@@ -1,19 +1,19 @@
 name,figure,value
 dfse,bench_latency_cycles,617
 dfse,bench_symbols_per_cycle,56.521
-dfse,cell_area_um2,7240.47
-dfse,core_area_um2,374405
-dfse,die_area_um2,377127
+dfse,cell_area_um2,8341.23
+dfse,core_area_um2,408587
+dfse,die_area_um2,411431
 dfse,excepted_endpoints,2028
 dfse,exceptions,34
-dfse,hold_slack_ns,-0.094549
+dfse,hold_slack_ns,-0.031336
 dfse,max_delays_ns,1
 dfse,period_ns,1
-dfse,power_mw,626.611
-dfse,setup_slack_ns,-0.035495
-dfse,synth_cells,36277
-dfse,timed_endpoints,42046
-dfse,wire_length_um,1.89894e+06
+dfse,power_mw,620.631
+dfse,setup_slack_ns,-0.136139
+dfse,synth_cells,27144
+dfse,timed_endpoints,42270
+dfse,wire_length_um,1.90058e+06
 dfse_tile,bench_latency_cycles,617
 dfse_tile,bench_symbols_per_cycle,56.521
 dfse_tile,cell_area_um2,11375.3

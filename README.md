@@ -31,12 +31,14 @@ first final top on this outline (da77885), pictured below: both ECO rounds
 routed clean, but the final extraction reads -136.1 ps setup and -31.3 ps
 hold, against +10.4 ps and +5.0 ps on the second round's estimate, because the
 clock nets that the ECO changes route far worse than it estimates
-(runs/dfse_route.rst, fifteenth pass). The sign-off run on that top was
-stopped during its drc check at the end of the session; the checks that
-reported before the stop pass, except slack (open) and the pending row of
-`dfse:electrical`, which nothing fails under any more and which is removed. Its views pass the own
-view checks, and its scan shift, four-state run on the netlists and level
-figures pass; the flat timing fails at SS and FF with every engine loop met.
+(runs/dfse_route.rst, fifteenth pass). The sign-off run with --record on
+that top ends in SIGNOFF FAIL: 26 checks pass, slack (-136.1 ps setup, -31.3
+ps hold) and clocks (port skew 52.3 ps, clock pin slew 102.6 ps at TT) are
+open, and ir and electrical fail only on their pending rows, under which
+nothing fails any more (drop 1.06% on VDD and 1.04% on VSS); both rows are
+removed (runs/dfse_signoff_run59.log). Its views pass the own view checks,
+and its scan shift, four-state run on the netlists and level figures pass;
+the flat timing fails at SS and FF with every engine loop met.
 
 ![dfse routed, run 59: eight tiles in four columns over the bank rows, 811 x 507 um](runs/dfse_route.png)
 
@@ -60,7 +62,7 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 58 (a9a4382), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | -136.1 ps on the final top (9 of 20,954 endpoints, the drain's block gate enable); the ECO's second round had read +10.4 ps on its estimate; -82.4 ps on run 58's global routes | sign-off slack check on run 59 (da77885, run stopped during drc); runs/dfse_route.rst, fourteenth and fifteenth passes |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | -136.1 ps on the final top (9 of 20,954 endpoints, the drain's block gate enable); the ECO's second round had read +10.4 ps on its estimate; -82.4 ps on run 58's global routes | sign-off slack check on run 59 (da77885); runs/dfse_route.rst, fourteenth and fifteenth passes |
 | Hold, top | met at FF | -31.3 ps at FF and -21.2 ps at TT on the final top (9 of 20,481 endpoints at FF, behind a split clock leaf); -2.9 ps at SS in shift from `presetn` | sign-off slack check on run 59 (da77885) |
 | Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +25.4 ps at worst, on run 59's final top; the run fails on the top's setup (-136.1 ps) and at FF on hold (-31.3 ps) | own flat timing at SS and FF, runs/dfse_flat_loops_run59.txt, runs/dfse_flat_timing_run59.txt |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
@@ -72,10 +74,10 @@ are estimates.
 | Top outline | at most 445,000 um2, about 1.5:1, channels <= 10 um | 811.40 x 507.06 um (411,430 um2, 1.6:1, the reason in the specification), 9.9 um channels between tiles | floorplan stage of runs 34 to 36 |
 | Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37); top routed on M2-M7 with 0 violations, ECO rounds included (run 59) | route and ECO stages |
 | Pins | samples and decisions north in bit order, the rest west | floorplan check passes on the tile of run 33 | CI floorplan check |
-| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.33% on VDD and 0.39% on VSS; top 3.05% on VDD (run 28, earlier grid); the new top grid reads 0.65% in OpenROAD's analysis on the current floorplan, not yet in the sign-off | tile sign-off run on run 58; runs/dfse_signoff.log; runs/dfse_grid.rst (79cf049) |
+| Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.33% on VDD and 0.39% on VSS; top 1.06% on VDD and 1.04% on VSS | tile sign-off run on run 58; top sign-off run on run 59 (runs/dfse_signoff_run59.log) |
 | Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 35 chains, 60,690 scan flops, every chain shifts in the final netlists | own scan shift on runs 58 and 59 |
 | Planned size | about 790,000 placed cells, corrected from 240,000 (specification, Size and area) | tile 94,327 placed cells, eight tiles and about 55,000 of the top's own | run 58 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 58, a9a4382); top: no verdict on run 59, whose run was stopped during drc (slack open, electrical passing with its pending row now removed, every other check that reported passing); last whole top run on run 28, SIGNOFF FAIL | runs/dfse_tile_signoff.log, runs/dfse_signoff_run59.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 58, a9a4382); top: SIGNOFF FAIL on run 59 (da77885), 26 checks passing, slack and clocks open, ir and electrical failing only on their stale pending rows, now removed | runs/dfse_tile_signoff.log, runs/dfse_signoff_run59.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
 
 ## Status
 
@@ -84,7 +86,7 @@ is run 58, made by make from an empty folder, and its sign-off run is at
 a9a4382. The top of run 58 is built by make at a9a4382, whose top scripts
 are those of ecd445a, on that tile, to its routed database; run 59 is its ECO
 stage at 70be9b8 and its final stage, views and GDS at da77885, with the own
-checks and a sign-off run (stopped during drc) on that database. CI passed at
+checks and the sign-off run with --record on that database. CI passed at
 f3be211 (1,064 s).
 
 Closed:
@@ -125,14 +127,14 @@ Closed:
 
 Open (signoff/pending lists the sign-off items with their figures):
 - The top's sign-off. Run 59's final top misses setup by 136.1 ps and hold by
-  31.3 ps (`dfse:slack`), and its sign-off run was stopped during drc, so
-  drc, lvs, routing, ir, clocks and the rest had not reported. The ECO's
+  31.3 ps (`dfse:slack`); its sign-off run ends in SIGNOFF FAIL with slack
+  and clocks open and every other check passing once the stale rows of ir
+  and electrical are removed. The ECO's
   rounds do not converge on the top: the clock nets they change (split leaf
   copies, the tile clock nets rerouted on M3) route much worse than the
   repair's estimate (runs/dfse_route.rst, fifteenth pass).
-- The top's clock pin slew and port register skew (`dfse:clocks`), and its
-  static drop on the sign-off's ir check (`dfse:ir`), each with the last
-  figures on its pending row.
+- The top's clock pin slew (102.6 ps at TT, limit 60) and port register skew
+  (52.3 ps, limit 50) (`dfse:clocks`).
 - The top's clock structure (`top_clock_tree`): about 1,080 ps of insertion at
   SS, set by the SRAM groups and the deepest gate tap, not cut to what the
   tiles force, so hold takes about 12,000 buffers at the clock tree stage.
