@@ -52,7 +52,7 @@ cts_settings = sed '/^\# global route$$/,$$d' flow/$(1)/config.tcl
 
 .PHONY: all place views tile-synth tile-floorplan tile-pdn tile-gpl tile-stitch tile-place tile-cts tile-groute \
 	tile-route tile-eco tile-final tile-gds tile-views tile-images top-synth top-floorplan top-pdn top-gpl top-stitch \
-	top-place top-cts top-groute top-route top-eco top-final top-gds top-views top-images images clean-tile clean-top FORCE
+	top-place top-cts top-groute top-route top-eco top-fix top-final top-gds top-views top-images images clean-tile clean-top FORCE
 .NOTPARALLEL:
 
 all: place
@@ -88,12 +88,14 @@ top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-fix: $(TOP)/fix.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_VIEWS)
 top-images: runs/dfse_place.png runs/dfse_route.png
 
-# Both levels' final stages take the ECO's database (SOURCE=eco).
+# The tile's final stage takes the ECO's database (SOURCE=eco), the top's that of its clock
+# fix stage (SOURCE=fix).
 
 # tile
 $(TILE)/synth.v: FORCE
@@ -191,8 +193,14 @@ $(TOP)/route.odb: $(TOP)/global_route.odb FORCE
 $(TOP)/eco.odb: $(TOP)/route.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/extract.tcl flow/common/eco.tcl flow/dfse/eco.tcl flow/dfse/eco_step.tcl,env SDC=$(TOP_SDC) ECO_KEY=$$hash $(OPENROAD) flow/dfse/eco.tcl,$(call layout_settings,dfse))
 
-$(TOP)/final.odb: $(TOP)/eco.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/final.tcl flow/dfse/final.tcl,env SDC=$(TOP_SDC) SOURCE=eco $(OPENROAD) flow/dfse/final.tcl,$(call layout_settings,dfse))
+# The top's clock fix stage shortens the clock nets that the ECO left long, removes hold
+# buffers from failing setup paths, repairs hold and setup again and routes the changed nets
+# (flow/dfse/fix.tcl); the top's final stage takes its database.
+$(TOP)/fix.odb: $(TOP)/eco.odb FORCE
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/extract.tcl flow/common/eco.tcl flow/dfse/eco_step.tcl flow/dfse/fix.tcl,env SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/dfse/fix.tcl,$(call layout_settings,dfse))
+
+$(TOP)/final.odb: $(TOP)/fix.odb FORCE
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/final.tcl flow/dfse/final.tcl,env SDC=$(TOP_SDC) SOURCE=fix $(OPENROAD) flow/dfse/final.tcl,$(call layout_settings,dfse))
 
 $(TOP)/final.gds: $(TOP)/final.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) flow/common/gds.tcl flow/common/gds.py,$(OPENROAD) flow/common/gds.tcl,,$(TOP)/gds.log)
