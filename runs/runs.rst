@@ -161,6 +161,9 @@ Run    Level      Change                           Stage     WNS, ps    TNS, ps 
 59     dfse       final, extracted                 final     -136.1     -609     -31.3   --         0       --
 59     dfse       flat timing at SS and FF         flat      -136.1     -637     -31.3   --         --      --
                   (loops +25.4 ps at worst)
+60     dfse       clock fix stage on run 59's      fix       +10.0      0        +10.0   --         (16)    --
+                  ECO, estimate after repair
+60     dfse       final, extracted                 final     -0.9       -0.9     -13.2   --         0       --
 =====  =========  ===============================  ========  =========  =======  ======  =========  ======  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -203,6 +206,9 @@ and -29.4 ps, and its repair had not ended when the session ended
 (``dfse_route.rst``, fourteenth pass).
 (15) On the repair's estimate of the changed nets; its routing ended with no
 violation in five passes (``dfse_route.rst``, fifteenth pass).
+(16) On the clock fix stage's estimate of the changed nets (wire load models);
+its routing ended with no violation in five passes. Run 60 is at c1b72a3
+(``dfse_route.rst``, sixteenth pass).
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
