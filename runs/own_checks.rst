@@ -393,6 +393,38 @@ flat_timing FF          FAIL: hold WNS -31.3 ps, TNS -319.4 ps          358 s, 1
 The flat timing read a copy of ``views/dfse_func.sdc`` made from the same
 database (``runs/dfse_flat_loops_run59.txt``, ``runs/dfse_flat_timing_run59.txt``).
 
+The top's final database (run 60)
+---------------------------------
+
+On run 60's final top (c1b72a3, ``dfse_route.rst``, sixteenth pass), with the
+tile of run 58, each command as ``make signoff`` runs it (the flat timing at
+seven threads a corner, both corners side by side):
+
+======================  ==============================================  ===============================
+Check                   Result                                          Time, peak
+======================  ==============================================  ===============================
+check_lef dfse          PASS, 8 checks on ``views/dfse.lef``            1 s
+check_models SS, FF     PASS at both corners                            122 s and 130 s
+level_report dfse       PASS: SLVT 2.60% (1,559 of 60,000 cells),       182 s, 10.3 GB
+                        6,620 of 7,202 flops behind a gate, ``clk``
+                        767.3 to 1,087.0 ps at SS
+four_state dfse         PASS on ``final.v`` with the tile's: 184        912 s, 10.0 GB
+(netlists)              decision beats, 40 register reads, 0 unknown
+scan_shift dfse         not run on run 60 (about 70 minutes alone); it
+                        passed on run 59, whose chains the clock fix
+                        stage does not restitch
+flat_timing SS          FAIL: setup WNS -26.8 ps, TNS -93.0 ps; 64      448 s, 17.8 GB
+                        engine loops, worst +25.4 ps
+flat_timing FF          FAIL: hold WNS -2.8 ps, TNS -6.3 ps             330 s, 17.5 GB
+======================  ==============================================  ===============================
+
+The flat timing's setup misses are the bank reads into engine 0 of the southern
+tiles (``g_tile[6]`` -26.8 ps, ``g_tile[2]`` -9.5 ps, ``g_tile[0]`` -8.5 ps):
+the clock fix stage moved those tiles' clock drivers to their pins, so their
+clocks come earlier and with less slew than on run 59, which the top's own
+timing, reading the tiles by their models, does not show
+(``runs/dfse_flat_loops_run60.txt``, ``runs/dfse_flat_timing_run60.txt``).
+
 Hand-off views on a trial top
 -----------------------------
 
@@ -515,4 +547,5 @@ Not run
 
 The top's TT model is written but no check compares it. The own checks above
 ran on run 59's final top, whose sign-off run ends in SIGNOFF FAIL
-(``dfse_signoff_run59.log``).
+(``dfse_signoff_run59.log``), and on run 60's, which has no full sign-off run
+yet; the scan shift did not run on run 60.

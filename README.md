@@ -62,22 +62,22 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 58 (a9a4382), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | -136.1 ps on the final top (9 of 20,954 endpoints, the drain's block gate enable); the ECO's second round had read +10.4 ps on its estimate; -82.4 ps on run 58's global routes | sign-off slack check on run 59 (da77885); runs/dfse_route.rst, fourteenth and fifteenth passes |
-| Hold, top | met at FF | -31.3 ps at FF and -21.2 ps at TT on the final top (9 of 20,481 endpoints at FF, behind a split clock leaf); -2.9 ps at SS in shift from `presetn` | sign-off slack check on run 59 (da77885) |
-| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +25.4 ps at worst, on run 59's final top; the run fails on the top's setup (-136.1 ps) and at FF on hold (-31.3 ps) | own flat timing at SS and FF, runs/dfse_flat_loops_run59.txt, runs/dfse_flat_timing_run59.txt |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | -0.9 ps on run 60's final top (1 of 20,954 endpoints, a drain address gate's enable); -136.1 ps on run 59 | sign-off run `--only slack,clocks` on run 60 (c1b72a3); sign-off slack check on run 59 (da77885); runs/dfse_route.rst, fifteenth and sixteenth passes |
+| Hold, top | met at FF | run 60: -2.8 ps at FF, -4.0 ps at TT and -8.9 ps at SS in func (3, 1 and 4 of 20,481 endpoints: bank write data into `beat_data` scan inputs), -7.1 ps at FF in shift (`presetn` into the APB reset synchroniser); run 59: -31.3 ps at FF | sign-off run `--only slack,clocks` on run 60 (c1b72a3); sign-off slack check on run 59 (da77885) |
+| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +25.4 ps at worst, on run 60's final top; the run fails on setup (-26.8 ps, bank reads into the southern tiles) and at FF on hold (-2.8 ps) | own flat timing at SS and FF, runs/dfse_flat_loops_run60.txt, runs/dfse_flat_timing_run60.txt |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 at the lane rate with one idle cycle after every four or five valid beats; 685 with 850 valid beats in every 1,024 cycles, outside the bound's conditions (specification, Latency) | bench latency (617), and the same run with `+burst_valid=850 +burst_period=1024 +beats=12288` (685), on the RTL with the reset repair |
-| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 2.62% (1,558 of 59,403 cells, run 59) | own level figures on the final databases of runs 58 and 59 |
-| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,202 flops behind a gate (91.9%) | own level figures on the final databases of runs 58 and 59 |
-| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top: trees padded to 1,068.0 to 1,090.5 ps on the clock tree stage's estimate (run 58); `clk` 767.3 to 1,086.8 ps over all registers of the final top, four tile clock pins at 114 to 161 ps of slew at SS (run 59); port registers up to 150.6 ps from the mean on run 28, not yet measured on run 59 | own level figures on runs 58 and 59; run 58 clock script; runs/dfse_route.rst, fifteenth pass; sign-off clocks check on run 28 |
+| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 2.60% (1,559 of 60,000 cells, run 60) | own level figures on the final databases of runs 58 and 60 |
+| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,202 flops behind a gate (91.9%) | own level figures on the final databases of runs 58 and 60 |
+| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top: trees padded to 1,068.0 to 1,090.5 ps on the clock tree stage's estimate (run 58); `clk` 767.3 to 1,087.0 ps over all registers of the final top (run 60); port registers within 31.6 ps of their mean at SS (limit 50 ps) and register clock pins at 46.5 ps of slew at most at TT (limit 60 ps) on run 60, against 52.3 ps and 102.6 ps on run 59 | own level figures on runs 58 and 60; run 58 clock script; sign-off run `--only slack,clocks` on run 60 (c1b72a3), runs/dfse_signoff_run60_timing.log |
 | Tile outline | about 2:1, 58% at start, 17,500 to 18,200 um2 | 187.92 x 95.04 um die (17,860 um2, 1.98:1), 58.0% at start, 66.3% after the ECO | floorplan stage of run 33, level figures on run 58 |
 | Top outline | at most 445,000 um2, about 1.5:1, channels <= 10 um | 811.40 x 507.06 um (411,430 um2, 1.6:1, the reason in the specification), 9.9 um channels between tiles | floorplan stage of runs 34 to 36 |
-| Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37); top routed on M2-M7 with 0 violations, ECO rounds included (run 59) | route and ECO stages |
+| Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37); top routed on M2-M7 with 0 violations, ECO rounds and clock fix stage included (run 60) | route, ECO and clock fix stages |
 | Pins | samples and decisions north in bit order, the rest west | floorplan check passes on the tile of run 33 | CI floorplan check |
 | Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.33% on VDD and 0.39% on VSS; top 1.06% on VDD and 1.04% on VSS | tile sign-off run on run 58; top sign-off run on run 59 (runs/dfse_signoff_run59.log) |
-| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 35 chains, 60,690 scan flops, every chain shifts in the final netlists | own scan shift on runs 58 and 59 |
+| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 35 chains, 60,690 scan flops, every chain shifts in the final netlists of run 59 (not run on run 60) | own scan shift on runs 58 and 59 |
 | Planned size | about 790,000 placed cells, corrected from 240,000 (specification, Size and area) | tile 94,327 placed cells, eight tiles and about 55,000 of the top's own | run 58 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 58, a9a4382); top: SIGNOFF FAIL on run 59 (da77885), 26 checks passing, slack and clocks open, ir and electrical failing only on their stale pending rows, now removed | runs/dfse_tile_signoff.log, runs/dfse_signoff_run59.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 58, a9a4382); top: SIGNOFF FAIL on run 59 (da77885), 26 checks passing, slack and clocks open, ir and electrical failing only on their stale pending rows, now removed; on run 60 (c1b72a3) a run `--only slack,clocks` passes clocks (its pending row now removed) and leaves slack open at -0.9 ps setup and -8.9 ps hold; no full sign-off run on run 60 | runs/dfse_tile_signoff.log, runs/dfse_signoff_run59.log, runs/dfse_signoff_run60_timing.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
 
 ## Status
 
@@ -86,8 +86,11 @@ is run 58, made by make from an empty folder, and its sign-off run is at
 a9a4382. The top of run 58 is built by make at a9a4382, whose top scripts
 are those of ecd445a, on that tile, to its routed database; run 59 is its ECO
 stage at 70be9b8 and its final stage, views and GDS at da77885, with the own
-checks and the sign-off run with --record on that database. CI passed at
-f3be211 (1,064 s).
+checks and the sign-off run with --record on that database. Run 60 is the
+clock fix stage (c1b72a3) on run 59's ECO database, then the final stage,
+views, GDS and picture, with the own checks (the scan shift left out) and a
+sign-off run `--only slack,clocks`; it has no full sign-off run yet. CI passed
+at the landing of 559aff9.
 
 Closed:
 - Specification, interface, integration notes and design review (doc/), with
@@ -121,32 +124,38 @@ Closed:
   the checks of the top's hand-off views. Each was seen to fail on a bad input
   (runs/own_checks.rst). The flat timing reads the top's constraints as its
   views resolve them, so that its port budgets match the top's sign-off.
-- The top's final database, views, GDS and picture (run 59), its views
-  checked by check_lef and check_models at SS and FF, and its scan shift,
-  four-state run on the final netlists and level figures passing.
+- The top's final database, views, GDS and picture (run 59, and run 60 after
+  the clock fix stage), its views checked by check_lef and check_models at SS
+  and FF, its level figures passing, and its scan shift (run 59) and
+  four-state run on the final netlists passing.
+- The top's clock pin slew and port register skew: the sign-off clocks check
+  passes on run 60 (46.5 ps at TT against 60 ps, 31.6 ps against 50 ps).
 
 Open (signoff/pending lists the sign-off items with their figures):
-- The top's sign-off. Run 59's final top misses setup by 136.1 ps and hold by
-  31.3 ps (`dfse:slack`); its sign-off run ends in SIGNOFF FAIL with slack
-  and clocks open and every other check passing once the stale rows of ir
-  and electrical are removed. The ECO's
-  rounds do not converge on the top: the clock nets they change (split leaf
-  copies, the tile clock nets rerouted on M3) route much worse than the
-  repair's estimate (runs/dfse_route.rst, fifteenth pass).
-- The top's clock pin slew (102.6 ps at TT, limit 60) and port register skew
-  (52.3 ps, limit 50) (`dfse:clocks`).
+- The top's sign-off. Run 60's final top misses setup by 0.9 ps at one
+  endpoint and hold by 8.9 ps at SS, 4.0 ps at TT and 2.8 ps at FF at a few
+  scan inputs of the `beat_data` registers, and by 7.1 ps in shift from
+  `presetn` (`dfse:slack`); every other item of slack and clocks passes in a
+  run `--only slack,clocks`. The clock fix stage (`flow/dfse/fix.tcl`) took
+  run 59's -136.1 ps and -31.3 ps there, but judges its changes on wire load
+  models for the changed nets, so its +10.0 ps estimates did not hold. A
+  round with these few hold buffers and the one setup endpoint, and then a
+  full sign-off run, are next (runs/dfse_route.rst, sixteenth pass).
 - The top's clock structure (`top_clock_tree`): about 1,080 ps of insertion at
   SS, set by the SRAM groups and the deepest gate tap, not cut to what the
   tiles force, so hold takes about 12,000 buffers at the clock tree stage.
   Review findings B1 and B3 to B5 on the group balancing are open.
-- Flat timing (`flat_timing`): setup -136.1 ps at SS and hold -31.3 ps at FF
-  on run 59, every engine loop met.
+- Flat timing (`flat_timing`): setup -26.8 ps at SS (bank reads into engine 0
+  of the southern tiles, whose clock drivers the clock fix stage moved to
+  their pins) and hold -2.8 ps at FF on run 60, every engine loop met.
 - Release 1.0 (one `make signoff` from a clean checkout, runs/release_1_0.rst)
   is not made. From an empty build folder the tile takes about 70 minutes on
   twelve threads and the top, to its routed database, about 3 hours on
-  fourteen, then about 2 hours of ECO; the top's sign-off run needs more than
-  an hour, most of it drc, and needs the machine's memory to itself (a run
-  beside the scan shift was killed at 41 GB).
+  fourteen, then about 2 hours of ECO and 2 hours of clock fix stage; the
+  top's sign-off run takes about 2.6 hours, most of it drc, and needs the
+  machine's memory to itself (a run beside the scan shift was killed at
+  41 GB).
+
 ## Use
 
 The test command is
@@ -164,7 +173,7 @@ the threads of each of its two lanes.
 |---|---|
 | `make signoff` | both levels to GDS and views, the sign-off command on each, and the own checks (hours, outside CI) |
 | `make tile-gds tile-views` | the tile to GDS through its ECO stage, and its views for the top |
-| `make top-gds` | the top to GDS, after the tile |
+| `make top-gds` | the top to GDS, after the tile, through its ECO (`top-eco`) and clock fix (`top-fix`) stages |
 | `make views` | both levels to GDS and their hand-off views: abstract (LEF), netlist, SPEF and Liberty at SS, FF and TT, and the constraints of each mode, in build/dfse_tile/views/ and build/dfse/views/ beside each level's final.gds |
 | `make tile-stitch` | the tile through scan stitching, as CI runs it |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases (`--check` compares) |
