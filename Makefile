@@ -52,7 +52,7 @@ cts_settings = sed '/^\# global route$$/,$$d' flow/$(1)/config.tcl
 
 .PHONY: all place views tile-synth tile-floorplan tile-pdn tile-gpl tile-stitch tile-place tile-cts tile-groute \
 	tile-route tile-eco tile-final tile-gds tile-views tile-images top-synth top-floorplan top-pdn top-gpl top-stitch \
-	top-place top-cts top-groute top-route top-eco top-fix top-final top-gds top-views top-images images clean-tile clean-top FORCE
+	top-place top-cts top-groute top-route top-eco top-fix top-trim top-final top-gds top-views top-images images clean-tile clean-top FORCE
 .NOTPARALLEL:
 
 all: place
@@ -89,13 +89,14 @@ top-groute: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-fix: $(TOP)/fix.odb
+top-trim: $(TOP)/trim.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_VIEWS)
 top-images: runs/dfse_place.png runs/dfse_route.png
 
-# The tile's final stage takes the ECO's database (SOURCE=eco), the top's that of its clock
-# fix stage (SOURCE=fix).
+# The tile's final stage takes the ECO's database (SOURCE=eco), the top's that of its trim
+# stage (SOURCE=trim).
 
 # tile
 $(TILE)/synth.v: FORCE
@@ -199,8 +200,14 @@ $(TOP)/eco.odb: $(TOP)/route.odb FORCE
 $(TOP)/fix.odb: $(TOP)/eco.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/extract.tcl flow/common/eco.tcl flow/dfse/eco_step.tcl flow/dfse/fix.tcl,env SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/dfse/fix.tcl,$(call layout_settings,dfse))
 
-$(TOP)/final.odb: $(TOP)/fix.odb FORCE
-	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/final.tcl flow/dfse/final.tcl,env SDC=$(TOP_SDC) SOURCE=fix $(OPENROAD) flow/dfse/final.tcl,$(call layout_settings,dfse))
+# The top's trim stage repairs the last setup and hold misses of the routed top on its own
+# extraction at the sign-off's three corners, each mode in a session of its own, and routes the
+# changed nets (flow/dfse/trim.tcl); the top's final stage takes its database.
+$(TOP)/trim.odb: $(TOP)/fix.odb FORCE
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/extract.tcl flow/common/eco.tcl flow/dfse/eco_step.tcl flow/dfse/trim.tcl,env SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/dfse/trim.tcl,$(call layout_settings,dfse))
+
+$(TOP)/final.odb: $(TOP)/trim.odb FORCE
+	$(call stage,dfse,$@,$<.hash $(BACKEND) $(TOP_SDC) flow/common/chains.tcl flow/common/final.tcl flow/dfse/final.tcl,env SDC=$(TOP_SDC) SOURCE=trim $(OPENROAD) flow/dfse/final.tcl,$(call layout_settings,dfse))
 
 $(TOP)/final.gds: $(TOP)/final.odb FORCE
 	$(call stage,dfse,$@,$<.hash $(BACKEND) flow/common/gds.tcl flow/common/gds.py,$(OPENROAD) flow/common/gds.tcl,,$(TOP)/gds.log)
