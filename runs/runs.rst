@@ -164,6 +164,12 @@ Run    Level      Change                           Stage     WNS, ps    TNS, ps 
 60     dfse       clock fix stage on run 59's      fix       +10.0      0        +10.0   --         (16)    --
                   ECO, estimate after repair
 60     dfse       final, extracted                 final     -0.9       -0.9     -13.2   --         0       --
+61     dfse       trim stage on run 60's clock     trim      +5.2       0        +5.3    --         (17)    --
+                  fix database, estimate after
+                  repair
+61     dfse       final, extracted (18)            final     +2.6       0        -10.6   --         0       --
+61     dfse       flat timing at SS and FF         flat      -26.8      -92      +1.7    --         --      --
+                  (loops +25.4 ps at worst)
 =====  =========  ===============================  ========  =========  =======  ======  =========  ======  =============
 
 (1) Global placement of the top was stopped after 52 minutes without converging
@@ -209,6 +215,13 @@ violation in five passes (``dfse_route.rst``, fifteenth pass).
 (16) On the clock fix stage's estimate of the changed nets (wire load models);
 its routing ended with no violation in five passes. Run 60 is at c1b72a3
 (``dfse_route.rst``, sixteenth pass).
+(17) On the trim stage's own extraction, the changed nets timed without
+wire; its routing ended with no violation in four passes. Run 61 is at 6de6e8c
+(``dfse_route.rst``, seventeenth pass).
+(18) The final stage's own report, whose port budgets take a reference pin
+picked before the extraction; the hold figure is ``sample_data`` into
+``beat_data``, which the trim stage, timed as the sign-off times, read at
++2.5 ps or more.
 Run 33 is the tile's build at 28ec0e9 (``dfse_tile_rebuild.rst``). Runs 34 to
 36 are top trials on the tile's clock tree stage views, which are not built by
 make: run 34 at c905584 to db20466, run 35 at 1dc384f with the empty-tap fix,
