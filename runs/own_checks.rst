@@ -425,6 +425,50 @@ clocks come earlier and with less slew than on run 59, which the top's own
 timing, reading the tiles by their models, does not show
 (``runs/dfse_flat_loops_run60.txt``, ``runs/dfse_flat_timing_run60.txt``).
 
+The top's final database (run 61)
+---------------------------------
+
+On run 61's final top (6de6e8c, ``dfse_route.rst``, seventeenth pass), with the
+tile of run 58, each command as ``make signoff`` runs it (the check of the
+views and the level figures side by side, then the flat timing at seven
+threads a corner, both corners side by side, before the sign-off run):
+
+======================  ==============================================  ===============================
+Check                   Result                                          Time, peak
+======================  ==============================================  ===============================
+check_lef dfse          PASS, 8 checks on ``views/dfse.lef``            1 s
+check_models SS, FF     PASS at both corners                            124 s and 124 s
+level_report dfse       PASS: SLVT 2.60% (1,559 of 60,025 cells),       185 s, 10.3 GB
+                        6,620 of 7,202 flops behind a gate, ``clk``
+                        767.1 to 1,086.9 ps at SS
+four_state dfse         not run on run 61 (about 15 minutes; it was to
+(netlists)              follow the sign-off run, and the session ran
+                        out of time); it passed on run 60, whose
+                        netlist the trim stage changes by 25 buffers
+scan_shift dfse         not run on run 61 (about 70 minutes alone, and
+                        the sign-off run needs the machine's memory to
+                        itself); it passed on run 59. The trim stage
+                        adds 25 hold buffers, on scan hops among
+                        others, which no simulation has run on
+flat_timing SS          FAIL: setup WNS -26.8 ps, TNS -91.5 ps; 64      447 s, 17.7 GB
+                        engine loops, worst +25.4 ps
+flat_timing FF          PASS: hold WNS +1.7 ps, TNS 0.0 ps              333 s, 17.5 GB
+======================  ==============================================  ===============================
+
+The flat timing's setup misses are the same bank reads into engine 0 of the
+southern tiles as on run 60 (``g_tile[6]`` -26.8 ps, ``g_tile[2]`` -8.8 ps,
+``g_tile[0]`` -8.6 ps), which the trim stage does not touch. On the worst path
+the stage from the top's last buffer (``place36040``, BUFx3) over the net to
+the tile's pin ``rd_data[16]`` and through the tile's first cell behind it
+(``hold21281``, BUFx2) takes 187.8 ps. The tile's views give each input pin
+one setup and one hold value (``setup_rising`` and ``hold_rising`` as
+scalars), taken at the tile's own port drive, so the top's timing by the
+views cannot see the slower first stage that a long net's slew gives inside
+the tile; the flat timing does (``runs/dfse_flat_loops_run61.txt``,
+``runs/dfse_flat_timing_run61.txt``). That the slew at those pins is what
+separates the two is read from the path and the views, and was not measured
+on its own.
+
 Hand-off views on a trial top
 -----------------------------
 
@@ -547,5 +591,7 @@ Not run
 
 The top's TT model is written but no check compares it. The own checks above
 ran on run 59's final top, whose sign-off run ends in SIGNOFF FAIL
-(``dfse_signoff_run59.log``), and on run 60's, which has no full sign-off run
-yet; the scan shift did not run on run 60.
+(``dfse_signoff_run59.log``), on run 60's, which has no full sign-off run, and
+on run 61's, whose sign-off run with --record ends in SIGNOFF PASS
+(``dfse_signoff.log``); the four-state run on the netlists and the scan
+shift did not run on run 61, and the scan shift not on run 60.

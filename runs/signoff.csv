@@ -1,19 +1,19 @@
 name,figure,value
 dfse,bench_latency_cycles,617
 dfse,bench_symbols_per_cycle,56.521
-dfse,cell_area_um2,8341.23
+dfse,cell_area_um2,8386.94
 dfse,core_area_um2,408587
 dfse,die_area_um2,411431
 dfse,excepted_endpoints,2028
 dfse,exceptions,34
-dfse,hold_slack_ns,-0.031336
+dfse,hold_slack_ns,0.003532
 dfse,max_delays_ns,1
 dfse,period_ns,1
-dfse,power_mw,620.631
-dfse,setup_slack_ns,-0.136139
+dfse,power_mw,620.741
+dfse,setup_slack_ns,0.002591
 dfse,synth_cells,27144
 dfse,timed_endpoints,42270
-dfse,wire_length_um,1.90058e+06
+dfse,wire_length_um,1.9001e+06
 dfse_tile,bench_latency_cycles,617
 dfse_tile,bench_symbols_per_cycle,56.521
 dfse_tile,cell_area_um2,11375.3

@@ -62,22 +62,22 @@ are estimates.
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, WNS >= 0 | WNS +11.4 ps, TNS 0, routed, ECO and extracted | tile sign-off run with --record on run 58 (a9a4382), runs/signoff.csv |
 | Hold, tile | met at FF | WNS +5.1 ps | same |
-| Core clock, top | 1.0 GHz at SS, WNS >= 0 | -0.9 ps on run 60's final top (1 of 20,954 endpoints, a drain address gate's enable); -136.1 ps on run 59 | sign-off run `--only slack,clocks` on run 60 (c1b72a3); sign-off slack check on run 59 (da77885); runs/dfse_route.rst, fifteenth and sixteenth passes |
-| Hold, top | met at FF | run 60: -2.8 ps at FF, -4.0 ps at TT and -8.9 ps at SS in func (3, 1 and 4 of 20,481 endpoints: bank write data into `beat_data` scan inputs), -7.1 ps at FF in shift (`presetn` into the APB reset synchroniser); run 59: -31.3 ps at FF | sign-off run `--only slack,clocks` on run 60 (c1b72a3); sign-off slack check on run 59 (da77885) |
-| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +25.4 ps at worst, on run 60's final top; the run fails on setup (-26.8 ps, bank reads into the southern tiles) and at FF on hold (-2.8 ps) | own flat timing at SS and FF, runs/dfse_flat_loops_run60.txt, runs/dfse_flat_timing_run60.txt |
+| Core clock, top | 1.0 GHz at SS, WNS >= 0 | +2.6 ps on run 61's final top, every mode and corner; -0.9 ps on run 60, -136.1 ps on run 59 | top sign-off run with --record on run 61 (6de6e8c), runs/signoff.csv, runs/dfse_signoff.log; runs/dfse_route.rst, fifteenth to seventeenth passes |
+| Hold, top | met at FF | +3.5 ps at FF, +7.0 ps at TT, +8.3 ps at SS on run 61, every mode and corner (36 of 36 slack items); run 60: -8.9 ps at SS, -7.1 ps at FF in shift | top sign-off run with --record on run 61 (6de6e8c); sign-off run `--only slack,clocks` on run 60 (c1b72a3) |
+| Engine loops, flat through the hierarchy | every one of 64 >= 0 | 64 of 64 rows, +25.4 ps at worst, on run 61's final top; the run fails at SS on setup (-26.8 ps, bank reads into the southern tiles) and passes at FF on hold (+1.7 ps) | own flat timing at SS and FF, runs/dfse_flat_loops_run61.txt, runs/dfse_flat_timing_run61.txt |
 | Throughput | >= 53.125 symbols per cycle | 56.5 (full-rate workload, kept blocks) | bench workload, bf2fa5d |
 | Latency, sample in to decision out | <= 640 cycles | 617 at the lane rate with one idle cycle after every four or five valid beats; 685 with 850 valid beats in every 1,024 cycles, outside the bound's conditions (specification, Latency) | bench latency (617), and the same run with `+burst_valid=850 +burst_period=1024 +beats=12288` (685), on the RTL with the reset repair |
-| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 2.60% (1,559 of 60,000 cells, run 60) | own level figures on the final databases of runs 58 and 60 |
-| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,202 flops behind a gate (91.9%) | own level figures on the final databases of runs 58 and 60 |
-| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top: trees padded to 1,068.0 to 1,090.5 ps on the clock tree stage's estimate (run 58); `clk` 767.3 to 1,087.0 ps over all registers of the final top (run 60); port registers within 31.6 ps of their mean at SS (limit 50 ps) and register clock pins at 46.5 ps of slew at most at TT (limit 60 ps) on run 60, against 52.3 ps and 102.6 ps on run 59 | own level figures on runs 58 and 60; run 58 clock script; sign-off run `--only slack,clocks` on run 60 (c1b72a3), runs/dfse_signoff_run60_timing.log |
+| SLVT share | <= 28% of cells | tile 25.35% (23,909 of 94,327 cells); top 2.60% (1,559 of 60,025 cells, run 61) | own level figures on the final databases of runs 58 and 61 |
+| Clock gating | throughout | tile 5,820 of 6,686 flops behind a gate (87.0%); top 6,620 of 7,202 flops behind a gate (91.9%) | own level figures on the final databases of runs 58 and 61 |
+| Clock insertion and skew | port registers within 5% of the period of their mean | tile `clk` 306.8 to 417.9 ps, skew 111.0 ps, port registers within 39.3 ps of their mean; top: trees padded to 1,068.0 to 1,090.5 ps on the clock tree stage's estimate (run 58); `clk` 767.1 to 1,086.9 ps over all registers of the final top (run 61); port registers within 31.6 ps of their mean at SS (limit 50 ps) and register clock pins at 46.5 ps of slew at most at TT (limit 60 ps) on run 60, against 52.3 ps and 102.6 ps on run 59 | own level figures on runs 58 and 61; run 58 clock script; sign-off run `--only slack,clocks` on run 60 (c1b72a3), runs/dfse_signoff_run60_timing.log |
 | Tile outline | about 2:1, 58% at start, 17,500 to 18,200 um2 | 187.92 x 95.04 um die (17,860 um2, 1.98:1), 58.0% at start, 66.3% after the ECO | floorplan stage of run 33, level figures on run 58 |
 | Top outline | at most 445,000 um2, about 1.5:1, channels <= 10 um | 811.40 x 507.06 um (411,430 um2, 1.6:1, the reason in the specification), 9.9 um channels between tiles | floorplan stage of runs 34 to 36 |
-| Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37); top routed on M2-M7 with 0 violations, ECO rounds and clock fix stage included (run 60) | route, ECO and clock fix stages |
+| Routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 with 0 violations (runs 33 and 37); top routed on M2-M7 with 0 violations, ECO rounds, clock fix and trim stages included (run 61) | route, ECO, clock fix and trim stages |
 | Pins | samples and decisions north in bit order, the rest west | floorplan check passes on the tile of run 33 | CI floorplan check |
 | Static IR drop | <= 3% (top 2.0%, tile 1.0%) | tile 0.33% on VDD and 0.39% on VSS; top 1.06% on VDD and 1.04% on VSS | tile sign-off run on run 58; top sign-off run on run 59 (runs/dfse_signoff_run59.log) |
-| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 35 chains, 60,690 scan flops, every chain shifts in the final netlists of run 59 (not run on run 60) | own scan shift on runs 58 and 59 |
+| Scan | full scan, 35 chains | tile: 4 chains of 1,671 to 1,672 flops, every chain shifts in the routed netlist; top: 35 chains, 60,690 scan flops, every chain shifts in the final netlists of run 59 (not run on runs 60 and 61) | own scan shift on runs 58 and 59 |
 | Planned size | about 790,000 placed cells, corrected from 240,000 (specification, Size and area) | tile 94,327 placed cells, eight tiles and about 55,000 of the top's own | run 58 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 58, a9a4382); top: SIGNOFF FAIL on run 59 (da77885), 26 checks passing, slack and clocks open, ir and electrical failing only on their stale pending rows, now removed; on run 60 (c1b72a3) a run `--only slack,clocks` passes clocks (its pending row now removed) and leaves slack open at -0.9 ps setup and -8.9 ps hold; no full sign-off run on run 60 | runs/dfse_tile_signoff.log, runs/dfse_signoff_run59.log, runs/dfse_signoff_run60_timing.log, runs/dfse_signoff.log, runs/signoff.csv, signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 28 checks (run 58, a9a4382); top: SIGNOFF PASS, 30 checks, with --record on run 61 (trim stage at 6de6e8c, pending list of 78ecbeb); SIGNOFF FAIL on run 59 (da77885); run 60 ran `--only slack,clocks` | runs/dfse_tile_signoff.log, runs/dfse_signoff.log (run 61), runs/dfse_signoff_run59.log, runs/dfse_signoff_run60_timing.log, runs/signoff.csv, signoff/pending |
 
 ## Status
 
@@ -89,8 +89,11 @@ stage at 70be9b8 and its final stage, views and GDS at da77885, with the own
 checks and the sign-off run with --record on that database. Run 60 is the
 clock fix stage (c1b72a3) on run 59's ECO database, then the final stage,
 views, GDS and picture, with the own checks (the scan shift left out) and a
-sign-off run `--only slack,clocks`; it has no full sign-off run yet. CI passed
-at the landing of 559aff9.
+sign-off run `--only slack,clocks`. Run 61 is the trim stage (6de6e8c) on run
+60's clock fix database, then the final stage, views, GDS and picture, the own
+checks before the sign-off run (the four-state run on the netlists and the
+scan shift left out), and the top's sign-off run with --record, which ends in
+SIGNOFF PASS. CI passed at the landing of 559aff9.
 
 Closed:
 - Specification, interface, integration notes and design review (doc/), with
@@ -124,35 +127,36 @@ Closed:
   the checks of the top's hand-off views. Each was seen to fail on a bad input
   (runs/own_checks.rst). The flat timing reads the top's constraints as its
   views resolve them, so that its port budgets match the top's sign-off.
-- The top's final database, views, GDS and picture (run 59, and run 60 after
-  the clock fix stage), its views checked by check_lef and check_models at SS
+- The top's sign-off: SIGNOFF PASS with --record on run 61 (30 checks;
+  setup +2.6 ps, hold +3.5 ps at FF; runs/dfse_signoff.log), after the trim
+  stage (`flow/dfse/trim.tcl`, runs/dfse_route.rst, seventeenth pass).
+- The top's final database, views, GDS and picture (run 59, run 60 after the
+  clock fix stage and run 61 after the trim stage), its views checked by check_lef and check_models at SS
   and FF, its level figures passing, and its scan shift (run 59) and
   four-state run on the final netlists passing.
 - The top's clock pin slew and port register skew: the sign-off clocks check
-  passes on run 60 (46.5 ps at TT against 60 ps, 31.6 ps against 50 ps).
+  passes on run 60 (46.5 ps at TT against 60 ps, 31.6 ps against 50 ps) and
+  on run 61.
 
 Open (signoff/pending lists the sign-off items with their figures):
-- The top's sign-off. Run 60's final top misses setup by 0.9 ps at one
-  endpoint and hold by 8.9 ps at SS, 4.0 ps at TT and 2.8 ps at FF at a few
-  scan inputs of the `beat_data` registers, and by 7.1 ps in shift from
-  `presetn` (`dfse:slack`); every other item of slack and clocks passes in a
-  run `--only slack,clocks`. The clock fix stage (`flow/dfse/fix.tcl`) took
-  run 59's -136.1 ps and -31.3 ps there, but judges its changes on wire load
-  models for the changed nets, so its +10.0 ps estimates did not hold. A
-  round with these few hold buffers and the one setup endpoint, and then a
-  full sign-off run, are next (runs/dfse_route.rst, sixteenth pass).
+- The own checks on run 61's top: the four-state run on the final netlists
+  and the scan shift were not run on it (they passed on runs 60 and 59; the
+  trim stage adds 25 buffers), and the flat timing fails at SS (below).
 - The top's clock structure (`top_clock_tree`): about 1,080 ps of insertion at
   SS, set by the SRAM groups and the deepest gate tap, not cut to what the
   tiles force, so hold takes about 12,000 buffers at the clock tree stage.
   Review findings B1 and B3 to B5 on the group balancing are open.
-- Flat timing (`flat_timing`): setup -26.8 ps at SS (bank reads into engine 0
-  of the southern tiles, whose clock drivers the clock fix stage moved to
-  their pins) and hold -2.8 ps at FF on run 60, every engine loop met.
+- Flat timing (`flat_timing`): setup -26.8 ps at SS on run 61 (bank reads
+  into engine 0 of the southern tiles), every engine loop met, hold at FF met
+  (+1.7 ps). On the worst path the stage from the top's last buffer into the
+  tile's first cell takes 187.8 ps, and the tile's views give each input pin
+  one setup value, so the top's timing by the views does not see a long net's
+  slew inside the tile (runs/own_checks.rst, run 61).
 - Release 1.0 (one `make signoff` from a clean checkout, runs/release_1_0.rst)
   is not made. From an empty build folder the tile takes about 70 minutes on
   twelve threads and the top, to its routed database, about 3 hours on
-  fourteen, then about 2 hours of ECO and 2 hours of clock fix stage; the
-  top's sign-off run takes about 2.6 hours, most of it drc, and needs the
+  fourteen, then about 2 hours of ECO, 2 hours of clock fix stage and 2 hours
+  of trim stage; the top's sign-off run takes about 2.6 hours, most of it drc, and needs the
   machine's memory to itself (a run beside the scan shift was killed at
   41 GB).
 
@@ -173,7 +177,7 @@ the threads of each of its two lanes.
 |---|---|
 | `make signoff` | both levels to GDS and views, the sign-off command on each, and the own checks (hours, outside CI) |
 | `make tile-gds tile-views` | the tile to GDS through its ECO stage, and its views for the top |
-| `make top-gds` | the top to GDS, after the tile, through its ECO (`top-eco`) and clock fix (`top-fix`) stages |
+| `make top-gds` | the top to GDS, after the tile, through its ECO (`top-eco`), clock fix (`top-fix`) and trim (`top-trim`) stages |
 | `make views` | both levels to GDS and their hand-off views: abstract (LEF), netlist, SPEF and Liberty at SS, FF and TT, and the constraints of each mode, in build/dfse_tile/views/ and build/dfse/views/ beside each level's final.gds |
 | `make tile-stitch` | the tile through scan stitching, as CI runs it |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases (`--check` compares) |
