@@ -441,10 +441,9 @@ check_models SS, FF     PASS at both corners                            124 s an
 level_report dfse       PASS: SLVT 2.60% (1,559 of 60,025 cells),       185 s, 10.3 GB
                         6,620 of 7,202 flops behind a gate, ``clk``
                         767.1 to 1,086.9 ps at SS
-four_state dfse         not run on run 61 (about 15 minutes; it was to
-(netlists)              follow the sign-off run, and the session ran
-                        out of time); it passed on run 60, whose
-                        netlist the trim stage changes by 25 buffers
+four_state dfse         PASS on ``final.v`` with the tile's: 184        850 s, 10.0 GB
+(netlists)              decision beats, 40 register reads, 0 unknown
+                        (run after the sign-off run)
 scan_shift dfse         not run on run 61 (about 70 minutes alone, and
                         the sign-off run needs the machine's memory to
                         itself); it passed on run 59. The trim stage
@@ -593,5 +592,4 @@ The top's TT model is written but no check compares it. The own checks above
 ran on run 59's final top, whose sign-off run ends in SIGNOFF FAIL
 (``dfse_signoff_run59.log``), on run 60's, which has no full sign-off run, and
 on run 61's, whose sign-off run with --record ends in SIGNOFF PASS
-(``dfse_signoff.log``); the four-state run on the netlists and the scan
-shift did not run on run 61, and the scan shift not on run 60.
+(``dfse_signoff.log``); the scan shift did not run on runs 60 and 61.

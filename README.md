@@ -91,8 +91,7 @@ clock fix stage (c1b72a3) on run 59's ECO database, then the final stage,
 views, GDS and picture, with the own checks (the scan shift left out) and a
 sign-off run `--only slack,clocks`. Run 61 is the trim stage (6de6e8c) on run
 60's clock fix database, then the final stage, views, GDS and picture, the own
-checks before the sign-off run (the four-state run on the netlists and the
-scan shift left out), and the top's sign-off run with --record, which ends in
+checks (the scan shift left out), and the top's sign-off run with --record, which ends in
 SIGNOFF PASS. CI passed at the landing of 559aff9.
 
 Closed:
@@ -139,9 +138,9 @@ Closed:
   on run 61.
 
 Open (signoff/pending lists the sign-off items with their figures):
-- The own checks on run 61's top: the four-state run on the final netlists
-  and the scan shift were not run on it (they passed on runs 60 and 59; the
-  trim stage adds 25 buffers), and the flat timing fails at SS (below).
+- The own checks on run 61's top: the scan shift was not run on it (it passed
+  on run 59; the trim stage adds 25 buffers), and the flat timing fails at SS
+  (below); the four-state run on its final netlists passes.
 - The top's clock structure (`top_clock_tree`): about 1,080 ps of insertion at
   SS, set by the SRAM groups and the deepest gate tap, not cut to what the
   tiles force, so hold takes about 12,000 buffers at the clock tree stage.
